@@ -193,10 +193,31 @@ ci-function:
 
 ci-own:
 	bash tests/run_divider_first_rise.sh
+	bash tests/faults/check_divider_bad.sh
 	bash tests/run_fourstate.sh
+	bash tests/faults/check_fourstate_bad.sh
 
 ci-early: $(PNR)/3_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_1_global.odb -j $(THREADS) --out $(OUT)/signoff/early
 
 clean:
 	rm -rf $(OUT)
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in an OpenROAD session of its own:
+# with several corners loaded, the fast model gets the slow clock-to-output.
+VIEWS := $(OUT)/views
+export VIEWS_DIR := $(VIEWS)
+
+.PHONY: views
+
+views: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(VIEWS)/
+	cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	$(call run_stage,7_views_abstract,VIEW_STEP=abstract openroad -no_init -exit flow/prescot_dsf/views.tcl)
+	$(call run_stage,7_views_slow,VIEW_STEP=slow openroad -no_init -exit flow/prescot_dsf/views.tcl)
+	$(call run_stage,7_views_typ,VIEW_STEP=typ openroad -no_init -exit flow/prescot_dsf/views.tcl)
+	$(call run_stage,7_views_fast,VIEW_STEP=fast openroad -no_init -exit flow/prescot_dsf/views.tcl)
+	$(call run_stage,7_views_check,VIEW_STEP=check openroad -no_init -exit flow/prescot_dsf/views.tcl)

@@ -1,9 +1,10 @@
 #!/bin/bash
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 work=$(mktemp -d "${TMPDIR:-/tmp}/divider_first_rise.XXXXXX")
-sources="$root/rtl/dsf_clock_mux.sv $root/rtl/dsf_sync.sv $root/rtl/dsf_clock_reset.sv $root/tests/divider_first_rise_tb.sv"
+sources="$rtl/dsf_clock_mux.sv $rtl/dsf_sync.sv $rtl/dsf_clock_reset.sv $root/tests/divider_first_rise_tb.sv"
 status=0
 
 # Icarus prints a "sorry" for each conditional path in the kit's specify blocks, which it ignores.
