@@ -80,7 +80,8 @@ $(PNR)/5_route.odb: $(PNR)/5_1_grt.odb flow/prescot_dsf/route.tcl
 
 # FINAL DATABASE, NETLIST AND GDS
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
-# technology file is written into the DEF's folder.
+# technology file is written into the DEF's folder. The SRAM bit-cell kit
+# cells are empty in the kit's own GDS as well, so the stream allows them empty.
 FINAL := $(OUT)/final
 export FINAL_DIR := $(FINAL)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -106,7 +107,7 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(FINAL)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	$(call run_stage,6_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL)/$(DESIGN).def \
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL)/$(DESIGN).def \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FINAL)/$(DESIGN).gds \
 	  -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py)
@@ -204,8 +205,9 @@ clean:
 	rm -rf $(OUT)
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in an OpenROAD session of its own:
-# with several corners loaded, the fast model gets the slow clock-to-output.
+# Each corner's timing model is written in an OpenROAD session of its own,
+# because with several corners loaded the fast model gets the slow
+# clock-to-output.
 VIEWS := $(OUT)/views
 export VIEWS_DIR := $(VIEWS)
 
