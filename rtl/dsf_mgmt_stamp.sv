@@ -154,17 +154,17 @@ module dsf_mgmt_stamp
   // Stamp to pin: word 3 leaves staging when its first byte is loaded onto the
   // pins, and must have left 18 cycles after the stamp. The read pointer moves
   // at most once per clk_quarter cycle, so it cannot wrap back in that time.
-  // A port reset inside those 18 cycles excuses the check, because the port
-  // never takes word 3 then. The reset reaches this stage late, so a stamp can
-  // fire after the pin has already fallen.
+  // A port or clk_core reset inside those 18 cycles excuses the check, because
+  // the port never takes word 3 then. The reset reaches this stage late, so a
+  // stamp can fire after the pin has already fallen.
   localparam int STAMP_WINDOW = 18;
 
-  logic [4:0] reset_age;   // cycles since the port was last seen in reset
+  logic [4:0] reset_age;   // cycles since the port or clk_core was last in reset
   logic       reset_recent;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      reset_age <= '1;
+      reset_age <= '0;
     end else if (port_in_reset) begin
       reset_age <= '0;
     end else if (reset_age != '1) begin
