@@ -357,6 +357,7 @@ module dsf_frame_thread
   logic        held_here;
   logic        header_fits;
   logic        next_go;
+  logic        cancel_next;
   logic        park;
   logic        drop_pop;
   logic        load_held;
@@ -390,12 +391,14 @@ module dsf_frame_thread
   assign next_busy = next_state != NEXT_NONE && next_state != NEXT_READY;
 
   assign header_fits = frame_end + 12'(next_header_bytes) <= 12'(PACKET_WORDS * 8);
-  assign next_go = next_state == NEXT_READY && header_fits;
+  // A MAP cancelled by an abort in the step of a frame boundary must not start
+  // its header there, because next_desc still holds the cancelled MAP's length.
+  assign next_go = next_state == NEXT_READY && header_fits && !cancel_next;
 
   always_comb begin
     if (next_go) begin
       boundary_segment = SEG_HEADER;
-    end else if (next_busy || want_map || want_data) begin
+    end else if (next_busy || want_map || want_data || cancel_next) begin
       boundary_segment = SEG_WAIT;
     end else begin
       boundary_segment = SEG_STUFF;
@@ -407,7 +410,6 @@ module dsf_frame_thread
   // from its saved context, one per step.
   logic       live_abort;
   logic       cut_map;
-  logic       cancel_next;
   logic       live_ack;
   logic [7:0] stored_ack;
 
