@@ -126,6 +126,7 @@ module prescot_dsf_tb;
   localparam int NUM_CHANNELS = 16;
   localparam int PAYLOAD_BYTES = 184;
   localparam int PACKET_BEATS = 47;
+  localparam int PACKET_CYCLES = 4 * PACKET_BEATS;   // clk_core cycles per packet slot
   localparam int FRAME_WORDS = 32768;
   localparam int MAP_POOL_WORDS = 8192;
   localparam int SYNC_POOL_WORDS = 1024;
@@ -383,7 +384,7 @@ module prescot_dsf_tb;
 
   // EXPECTED FRAMES PER CHANNEL
   typedef struct packed {
-    logic        stale;    // taken before a clk_core reset
+    logic        stale;    // taken before a clk_core reset (data) or a clk_half reset (MAP)
     logic        optional;
     logic [14:0] serial;
     logic [15:0] index;
@@ -407,7 +408,7 @@ module prescot_dsf_tb;
 
   function automatic void expect_map(int channel, int pool, bit optional);
     entry_t entry;
-    entry.stale = 1'b0;
+    entry.stale = half_pin_low;
     entry.optional = optional;
     entry.serial = serial_next[14:0];
     entry.index = pool[15:0];
@@ -427,6 +428,21 @@ module prescot_dsf_tb;
     entry_t kept [$];
     foreach (exp_data[channel][i]) if (!exp_data[channel][i].stale) kept.push_back(exp_data[channel][i]);
     exp_data[channel] = kept;
+  endfunction
+
+  // A clk_half reset empties the MAP buffer and cuts every splice within 12 clk_core
+  // cycles of the pin (3 to 4 clk_half edges to the domain reset, 2 cycles to the
+  // aborts). A MAP whose header left the engine before that is in a packet that
+  // begins at most 40 cycles later, once staging (4 words of 8 cycles) has room for
+  // its first words. A MAP in a later packet was taken after the reset, and copies of
+  // the same pool stored before it are gone.
+  localparam int HALF_STALE_CYCLES = 64;
+
+  function automatic void drop_stale_maps(int channel);
+    entry_t kept [$];
+    if (rx_start_sop[channel] <= half_assert + HALF_STALE_CYCLES) return;
+    foreach (exp_map[channel][i]) if (!exp_map[channel][i].stale) kept.push_back(exp_map[channel][i]);
+    exp_map[channel] = kept;
   endfunction
 
   function automatic int mandatory_left(int channel);
@@ -650,6 +666,10 @@ module prescot_dsf_tb;
     end
     fail($sformatf("bench: no pool frame of %0d to %0d bytes", minimum, maximum));
     return 0;
+  endfunction
+
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
   endfunction
 
   function automatic int words_of(int length);
@@ -920,7 +940,9 @@ module prescot_dsf_tb;
       packet_beat[port] = 0;
       packet_channel[port] = int'(channel);
       packet_sop[port] = cycle;
-      modulator_packet(c);
+      // The domain reset acts 3 to 4 clk_quarter edges after the rst_quarter_n pin, so a
+      // packet may still begin in between on the credits from before. It is then cut.
+      if (!(quarter_pin_low && cycle <= quarter_assert + 17)) modulator_packet(c);
       if (cycle >= measure_from && cycle <= measure_to) begin
         if (measure_packets[port] == 0) measure_first[port] = quarter_count;
         else if (int'(quarter_count - measure_last[port]) > measure_gap_max[port])
@@ -958,11 +980,13 @@ module prescot_dsf_tb;
   int rx_total [NUM_CHANNELS];
   int rx_kind [NUM_CHANNELS];
   longint rx_start [NUM_CHANNELS];
+  longint rx_start_sop [NUM_CHANNELS];
   bit rx_sync_aligned [NUM_CHANNELS];
   logic [31:0] rx_stamp_ref [NUM_CHANNELS];
   bit rx_resync [NUM_CHANNELS];
   bit rx_restart [NUM_CHANNELS];
   int rx_cc_next [NUM_CHANNELS];
+  int rx_cc_before [NUM_CHANNELS];
   int stuffing_packets;
   int trace_channel;
   longint fwd_trace_from;
@@ -983,9 +1007,15 @@ module prescot_dsf_tb;
       fail($sformatf("channel %0d: scrambling/adaptation field %02h", c, packet[port][3]));
     pusi = packet[port][1][6];
     cc = packet[port][3][3:0];
-    if (int'(cc) != rx_cc_next[c])
-      fail($sformatf("channel %0d: continuity counter %0d, expected %0d", c, cc, rx_cc_next[c]));
-    rx_cc_next[c] = (rx_cc_next[c] + 1) % 16;
+    // a packet begun before the rst_quarter_n pin may end before the domain reset acts
+    if (packet_sop[port] < quarter_assert && cycle >= quarter_assert) begin
+      if (int'(cc) != rx_cc_before[c])
+        fail($sformatf("channel %0d: continuity counter %0d, expected %0d", c, cc, rx_cc_before[c]));
+    end else begin
+      if (int'(cc) != rx_cc_next[c])
+        fail($sformatf("channel %0d: continuity counter %0d, expected %0d", c, cc, rx_cc_next[c]));
+      rx_cc_next[c] = (rx_cc_next[c] + 1) % 16;
+    end
     for (int i = 0; i < PAYLOAD_BYTES; i++) payload[i] = packet[port][4 + i];
     if (c == trace_channel)
       $display("trace cycle %0d channel %0d: PUSI %0d CC %0d payload %02h %02h %02h %02h %02h %02h ... %02h %02h, receiver state %0d",
@@ -1114,6 +1144,7 @@ module prescot_dsf_tb;
       default: fail($sformatf("channel %0d: FC %02h at payload byte %0d", c, fc, position));
     endcase
     rx_start[c] = cycle;
+    rx_start_sop[c] = packet_sop[rx_port];
     rx_len[c] = 0;
     rx_state[c] = 1;
     rx_sync_aligned[c] = position == 1 && payload[0] == 8'h00;
@@ -1220,6 +1251,7 @@ module prescot_dsf_tb;
         return;
       end
     end else begin
+      drop_stale_maps(c);
       for (int k = 0; k < exp_map[c].size(); k++) begin
         if (frame_matches(c, KIND_MAP, int'(exp_map[c][k].index))) begin
           found = k;
@@ -1283,6 +1315,7 @@ module prescot_dsf_tb;
       for (int k = 0; k <= found; k++) void'(exp_data[c].pop_front());
       rx_data_cut++;
     end else begin
+      drop_stale_maps(c);
       for (int k = 0; k < exp_map[c].size(); k++) begin
         if (prefix_matches(c, KIND_MAP, int'(exp_map[c][k].index))) begin
           found = k;
@@ -1602,7 +1635,10 @@ module prescot_dsf_tb;
       if (map_taken_beats > 0) map_cut = 1'b1;
       else map_uncertain = 1'b1;
     end
-    for (int c = 0; c < NUM_CHANNELS; c++) make_optional(c, 0, 1 << 20);
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      make_optional(c, 0, 1 << 20);
+      foreach (exp_map[c][i]) exp_map[c][i].stale = 1'b1;
+    end
     reset_shadow();
     mac_update();
   endfunction
@@ -1621,6 +1657,7 @@ module prescot_dsf_tb;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       make_optional(c, 6, 2);
       rx_resync[c] = 1'b1;
+      rx_cc_before[c] = rx_cc_next[c];
       rx_cc_next[c] = 0;
     end
   endfunction
@@ -1772,6 +1809,7 @@ module prescot_dsf_tb;
       rx_total[c] = 0;
       rx_kind[c] = 0;
       rx_start[c] = 0;
+      rx_start_sop[c] = 0;
       rx_sync_aligned[c] = 1'b0;
       rx_stamp_ref[c] = 32'h0;
       rx_resync[c] = 1'b0;
@@ -2102,12 +2140,30 @@ module prescot_dsf_tb;
     end
   endtask
 
-  // Every channel in the set must deliver a data frame that was sent after now.
+  // Every channel in the set must deliver a data frame that was sent after now. The
+  // limit grows with the bytes a channel must send first, its queued frames and one
+  // more of the feeder's largest. Each of a port's eight channels gets at least
+  // every eighth packet slot. With SYNCs on, SYNC work comes first and can take every
+  // slot (a tail packet and a SYNC packet per channel and interval), but each channel's
+  // SYNC packet still comes at least once per interval or per 16 slots, whichever is
+  // longer, and carries 149 bytes of frames after the SYNC.
   task automatic check_all_sending(input logic [15:0] channels, input int limit, input string what);
     int count_before [NUM_CHANNELS];
     int waited;
     bit done;
+    int bytes;
+    int sync_cycles;
     for (int c = 0; c < NUM_CHANNELS; c++) count_before[c] = rx_data_count[c] + mandatory_data(c);
+    sync_cycles = 12 * int'(reg_shadow[3][23:0]);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      if (channels[c]) begin
+        bytes = feeder_max + 10;
+        foreach (exp_data[c][i]) if (!exp_data[c][i].optional) bytes += frame_total[exp_data[c][i].index];
+        if (sync_cycles == 0 && ((bytes + 183) / 184 + 1) * 8 * PACKET_CYCLES > limit)
+          limit = ((bytes + 183) / 184 + 1) * 8 * PACKET_CYCLES;
+        if (sync_cycles != 0 && ((bytes + 148) / 149 + 1) * max_int(sync_cycles, 16 * PACKET_CYCLES) > limit)
+          limit = ((bytes + 148) / 149 + 1) * max_int(sync_cycles, 16 * PACKET_CYCLES);
+      end
     waited = 0;
     done = 1'b0;
     while (!done) begin
@@ -2118,8 +2174,8 @@ module prescot_dsf_tb;
       if (waited > limit)
         for (int c = 0; c < NUM_CHANNELS; c++)
           if (channels[c] && rx_data_count[c] <= count_before[c])
-            fail($sformatf("%s: channel %0d stopped sending (%0d credits out, %0d frames waiting)", what, c,
-                           mod_given[c] - mod_received[c], exp_data[c].size()));
+            fail($sformatf("%s: channel %0d stopped sending (%0d credits out, %0d frames waiting) for %0d cycles", what,
+                           c, mod_given[c] - mod_received[c], exp_data[c].size(), limit));
     end
   endtask
 
@@ -2534,16 +2590,54 @@ module prescot_dsf_tb;
     pulse_domain_reset(which, length, release_phase);
     first_cycle_accesses(muted);
     if (which == 1) resume_config();
+    // No data frame starts on a channel while a MAP waits on it, and this run offers
+    // MAPs faster than the channels can send them, so data is checked once the MAP
+    // backlog has drained and with the MAP source paused.
+    check_all_maps(what);
+    mapper_on = 1'b0;
     check_all_sending(feeder_channels, 12000, what);
-    check_all_maps(30000, what);
+    mapper_on = 1'b1;
   endtask
 
   // With the MAP source paused, a MAP for every channel, sent now, must reach every channel.
-  task automatic check_all_maps(input int limit, input string what);
+  // The limit follows from the M deliveries outstanding at the start: every MAP queued
+  // for a channel, and each message not yet taken on every enabled channel of its mask.
+  // A MAP starts only as the first new frame of a packet whose thread holds the token,
+  // so with the two ports' packet slots aligned at most one MAP starts per slot. A
+  // channel whose frame is open when its SYNC falls due sends a packet with the tail
+  // only, and such packets can take every other slot of both ports, so a MAP starts in
+  // at least every other slot. Round robin in the MAP class then serves the last
+  // channel within one more round of 16 slots. A channel with n MAPs also needs n of
+  // its own packets, at least every eighth slot of its port, again at least every
+  // other one of them with the token.
+  function automatic int channel_deliveries(int c);
+    int count;
+    count = exp_map[c].size();
+    if (map_active && map_item.expected && !map_cut && map_item.header[c] && chan_enable()[c]) count++;
+    foreach (map_queue[i]) if (map_queue[i].expected && map_queue[i].header[c] && chan_enable()[c]) count++;
+    return count;
+  endfunction
+
+  function automatic int map_deliveries();
+    int count;
+    count = 0;
+    for (int c = 0; c < NUM_CHANNELS; c++) count += exp_map[c].size();
+    if (map_active && map_item.expected && !map_cut) count += $countones(map_item.header[15:0] & chan_enable());
+    foreach (map_queue[i]) if (map_queue[i].expected) count += $countones(map_queue[i].header[15:0] & chan_enable());
+    return count;
+  endfunction
+
+  task automatic check_all_maps(input string what);
+    int limit;
+    int deliveries;
     int waited;
     bit done;
     mapper_on = 1'b0;
     send_map(find_map(20, 60), 16'hFFFF);
+    deliveries = map_deliveries();
+    limit = (2 * deliveries + NUM_CHANNELS) * PACKET_CYCLES;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      limit = max_int(limit, (2 * channel_deliveries(c) + 1) * 8 * PACKET_CYCLES);
     waited = 0;
     done = 1'b0;
     while (!done) begin
@@ -2553,7 +2647,9 @@ module prescot_dsf_tb;
       for (int c = 0; c < NUM_CHANNELS; c++) if (mandatory_maps(c) != 0) done = 1'b0;
       if (waited > limit)
         for (int c = 0; c < NUM_CHANNELS; c++)
-          if (mandatory_maps(c) != 0) fail($sformatf("%s: channel %0d gets no MAP (%0d waiting)", what, c, mandatory_maps(c)));
+          if (mandatory_maps(c) != 0)
+            fail($sformatf("%s: channel %0d gets no MAP (%0d waiting) in %0d cycles, the limit for %0d deliveries",
+                           what, c, mandatory_maps(c), limit, deliveries));
     end
     mapper_on = 1'b1;
   endtask
@@ -2561,6 +2657,8 @@ module prescot_dsf_tb;
   task automatic test_resets();
     logic [31:0] data;
     int muted;
+    // every MAP check may take up to about 70,000 cycles under this run's MAP load
+    watchdog_limit = 1200000;
     power_on();
     configure(16'hFFFF, 16'hFFFF, 200, 0);
 
@@ -2593,7 +2691,9 @@ module prescot_dsf_tb;
       first_cycle_accesses(muted);
       for (int i = 1; i <= 6; i++) reg_expect(12'(4 * i), reg_reset_value(i), "after rst_n");
       resume_config();
+      mapper_on = 1'b0;
       check_all_sending(feeder_channels, 12000, trial == 0 ? "rst_n" : "all resets together");
+      mapper_on = 1'b1;
     end
 
     // a clean stretch, then every counter
