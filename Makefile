@@ -28,7 +28,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan place cts route final picture signoff $(OWN_CHECKS) ci-place check-floorplan check-floorplan-fault clean ci ci-model ci-function ci-own ci-early
+.PHONY: synth floorplan place cts route final picture signoff $(OWN_CHECKS) check-stamp-fault ci-place check-floorplan check-floorplan-fault clean ci ci-model ci-function ci-own ci-early
 
 # SYNTHESIS
 synth: $(SYNTH)/$(DESIGN).v
@@ -99,7 +99,12 @@ $(PNR)/5_3_eco.odb: $(PNR)/5_route.odb flow/prescot_dsf/eco.tcl
 	$(call run_stage,5_3_extract,ECO_STEP=extract openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 	$(call run_stage,5_3_eco,ECO_STEP=repair openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 
-$(FINAL)/$(DESIGN).odb: $(PNR)/5_3_eco.odb flow/prescot_dsf/final.tcl
+# Hold at the fast corner on the wires of that ECO
+$(PNR)/5_4_hold.odb: $(PNR)/5_3_eco.odb flow/prescot_dsf/eco.tcl
+	$(call run_stage,5_4_extract,ECO_STEP=extract_fast openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_4_hold,ECO_STEP=hold openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+
+$(FINAL)/$(DESIGN).odb: $(PNR)/5_4_hold.odb flow/prescot_dsf/final.tcl
 	@mkdir -p $(FINAL)
 	$(call run_stage,6_final,openroad -no_init -exit flow/prescot_dsf/final.tcl)
 
@@ -121,7 +126,7 @@ picture: $(FINAL)/$(DESIGN).gds
 # project's own checks. Each check runs even when an earlier one fails, and
 # the target fails if any of them does.
 SIGNOFF_OUT ?= $(OUT)/signoff/full
-OWN_CHECKS := check-clocks check-scan check-fourstate check-divider check-final-floorplan check-tm2
+OWN_CHECKS := check-clocks check-scan check-fourstate check-divider check-stamp check-final-floorplan check-tm2
 
 signoff: $(FINAL)/$(DESIGN).gds
 	@status=0; \
@@ -148,6 +153,13 @@ check-fourstate: $(FINAL)/$(DESIGN).gds
 
 check-divider:
 	bash tests/run_divider_first_rise.sh
+
+# Every SYNC's stamp to pin latency, at most 18 clk_core cycles (R1)
+check-stamp:
+	bash tests/run_stamp_latency.sh
+
+check-stamp-fault:
+	bash tests/faults/check_stamp_bad.sh
 
 check-final-floorplan: $(FINAL)/$(DESIGN).odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL)/$(DESIGN).odb

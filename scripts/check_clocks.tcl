@@ -236,9 +236,64 @@ proc active_transition {pin} {
   return $transition
 }
 
+# DIVIDERS
+# The divider registers drive the functional inputs of the clock muxes (mux
+# cells whose output carries a clock), directly or through another register
+# of the same counter (the second flop of the Johnson counter). They are found
+# by structure, so that shift mode, which has no generated clock, finds them
+# too.
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+proc fanin_registers {pins} {
+  set names {}
+  foreach cell [get_fanin -to $pins -flat -only_cells -startpoints_only] {
+    set name [get_full_name $cell]
+    if {[dict exists $::register_cells $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+set first {}
+foreach cell [get_cells -hierarchical *] {
+  if {![string match -nocase *mux* [get_property [get_property $cell liberty_cell] name]]} {
+    continue
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {![llength [lsearch -all [lmap pin $outputs { sta::is_clock $pin }] 1]]} {
+    continue
+  }
+  lappend first {*}[fanin_registers [get_pins -of_objects $cell -filter "direction == input"]]
+}
+set first [lsort -unique $first]
+set dividers [dict create]
+foreach name $first {
+  dict set dividers $name 1
+}
+foreach name $first {
+  foreach candidate [fanin_registers [get_pins -of_objects [get_cells $name] -filter "direction == input"]] {
+    set inside 1
+    set outputs [get_pins -of_objects [get_cells $candidate] -filter "direction == output"]
+    foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+      set load [$endpoint instance]
+      if {$load eq "NULL" || $load eq "" || [get_full_name $load] ni $first} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      dict set dividers $candidate 1
+    }
+  }
+}
+
 # SINKS
 # A sink is every input that the Liberty marks as a clock (register and latch
-# clocks, SRAM A_CLK, clock-gate CLK) and that a clock reaches.
+# clocks, SRAM A_CLK, clock-gate CLK) and that a clock reaches. Data sinks are
+# the registers, latches and macros that launch or capture data: the divider
+# registers and the clock gates' own CLK pins are shown apart and not judged
+# for skew, since no data path starts or ends at them.
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
@@ -271,6 +326,8 @@ foreach pin $all_pins {
   set inst_name [get_full_name $instance]
   if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
     set kind macro
+  } elseif {[dict exists $dividers $inst_name]} {
+    set kind divider
   } elseif {[dict exists $register_clock_pins $name]} {
     set kind register
   } else {
@@ -283,11 +340,15 @@ foreach pin $all_pins {
   }
 }
 
-# Late latency of an instance's clock pins on one clock
+proc data_sink {name} {
+  return [expr {[dict get $::sinks $name kind] in {register macro}}]
+}
+
+# Late latency of an instance's data clock pins on one clock
 proc inst_latencies {inst clock} {
   set latencies {}
   foreach {sink_clock pin} [dict get $::inst_sinks $inst] {
-    if {$sink_clock eq $clock} {
+    if {$sink_clock eq $clock && [data_sink $pin]} {
       lappend latencies [list [dict get $::sinks $pin clocks $clock max] $pin]
     }
   }
@@ -295,9 +356,10 @@ proc inst_latencies {inst clock} {
 }
 
 # CROSSINGS
-# Every register, latch, SRAM or clock gate of one domain that a data path from
-# another domain reaches is paired with each launching register of that other
-# domain, and the two late clock arrivals are compared.
+# Every register, latch or SRAM of one domain that a data path from another
+# domain reaches is paired with each launching register of that other domain,
+# and the two late clock arrivals are compared. Clock gates and dividers take
+# no part, as above.
 set crossings {}
 foreach launch_clock $clocks {
   set outputs [all_registers -clock $launch_clock -output_pins]
@@ -315,7 +377,7 @@ foreach launch_clock $clocks {
       continue
     }
     foreach {capture_clock pin} [dict get $inst_sinks $capture_inst] {
-      if {$capture_clock ne $launch_clock} {
+      if {$capture_clock ne $launch_clock && [data_sink $pin]} {
         dict lappend captured $capture_clock $endpoint
       }
     }
@@ -418,12 +480,12 @@ foreach clock $clocks {
   set clock_object [sta::find_clock $clock]
   set source_names [lmap pin [get_property $clock_object sources] { get_full_name $pin }]
   set names [expr {[dict exists $domain_sinks $clock] ? [dict get $domain_sinks $clock] : {}}]
-  set counts [dict create register 0 macro 0 gate 0]
+  set counts [dict create register 0 macro 0 gate 0 divider 0]
   foreach name $names {
     dict incr counts [dict get $sinks $name kind]
   }
   puts ""
-  puts "$clock at [join $source_names], [llength $names] sinks ([dict get $counts register] registers, [dict get $counts macro] macros, [dict get $counts gate] clock gates)"
+  puts "$clock at [join $source_names], [llength $names] sinks ([dict get $counts register] registers, [dict get $counts macro] macros, [dict get $counts gate] clock gates, [dict get $counts divider] dividers)"
   puts [format $line_format check measured limit result at]
   if {![llength $names]} {
     if {[dict exists $feeds $clock]} {
@@ -460,17 +522,34 @@ foreach clock $clocks {
     }
     puts [format $line_format "insertion delay, latest" [ns $latest] $insertion_limit [judge [expr {$latest <= $insertion_limit * 1e-9}]] $latest_pin]
     puts [format $line_format "insertion delay, earliest" [ns $earliest] - - $earliest_pin]
-    puts [format $line_format "skew in domain" [ns [expr {$latest - $earliest}]] $skew_limit [judge [expr {$latest - $earliest <= $skew_limit * 1e-9}]] "$latest_pin, $earliest_pin"]
 
-    # The clock gates' own CLK pins come a gate delay ahead of their registers by
-    # design, so the spread without them is shown as well, for information.
-    set register_times [lmap name $names {
-      if {[dict get $sinks $name kind] eq "gate"} continue
-      dict get $sinks $name clocks $clock max
-    }]
-    if {[llength $register_times] && [dict get $counts gate]} {
-      set spread [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
-      puts [format $line_format "skew without clock gates" [ns $spread] - - "registers and macros"]
+    # Skew is judged over the data sinks alone. The dividers and the clock
+    # gates' CLK pins are listed with their latencies for reference.
+    set data_times {}
+    set side_times [dict create divider {} gate {}]
+    foreach name $names {
+      set kind [dict get $sinks $name kind]
+      set late [dict get $sinks $name clocks $clock max]
+      if {$kind in {divider gate}} {
+        dict lappend side_times $kind [list $late $name]
+      } else {
+        lappend data_times [list $late $name]
+      }
+    }
+    if {![llength $data_times]} {
+      puts [format $line_format "skew in domain" - $skew_limit [judge 0] "no register, latch or macro in this domain"]
+    } else {
+      set data_times [lsort -real -index 0 $data_times]
+      lassign [lindex $data_times 0] data_earliest data_earliest_pin
+      lassign [lindex $data_times end] data_latest data_latest_pin
+      set skew [expr {$data_latest - $data_earliest}]
+      puts [format $line_format "skew in domain" [ns $skew] $skew_limit [judge [expr {$skew <= $skew_limit * 1e-9}]] "$data_latest_pin, $data_earliest_pin"]
+    }
+    foreach {kind label} {divider "divider registers" gate "clock-gate pins"} {
+      set times [lsort -real -index 0 [dict get $side_times $kind]]
+      if {[llength $times]} {
+        puts [format $line_format "$label, latency" "[ns [lindex $times 0 0]]-[ns [lindex $times end 0]]" - info "[llength $times] pins, earliest [lindex $times 0 1]"]
+      }
     }
 
     if {[dict exists $crossings $clock]} {

@@ -312,31 +312,40 @@ foreach inst [$block getInsts] {
 # The dividers and reset synchronizers, at most a dozen flops, stay plain.
 verdict [expr {$scan_flops > 0 && $flops - $scan_flops <= 12}] scan.flops "$scan_flops of $flops flops are scan flops"
 # A chain runs from scan_in[i] to scan_out[i] through SCD pins, and may pass
-# buffers, inverters and lockup latches on the way.
-proc next_in_chain {net} {
-  set buffer ""
-  set latch ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+# buffers, delay cells and lockup latches on the way. Hold repair puts its
+# buffers on the flop's own output net, beside the functional loads, so every
+# branch through such cells is followed until an SCD pin or the chain's port
+# is reached.
+proc next_in_chain {net port} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD"} {
-      return [list scan $inst]
+    dict set seen [$net getName] 1
+    if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      return [list end ""]
     }
-    if {[$master isSequential] && [$master findMTerm CLK] eq "NULL" && $pin eq "D"} {
-      set latch $inst
-    } elseif {![$master isSequential] && [llength [lsearch -all [lmap i [$inst getITerms] { $i isInputSignal }] 1]] == 1} {
-      set buffer $inst
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        return [list scan $inst]
+      }
+      set latch [expr {[$master isSequential] && [$master findMTerm CLK] eq "NULL" && $pin eq "D"}]
+      if {$latch || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
     }
-  }
-  if {$latch ne ""} {
-    return [list pass $latch]
-  }
-  if {$buffer ne ""} {
-    return [list pass $buffer]
   }
   return {}
 }
@@ -363,18 +372,16 @@ if {$stitched == 0} {
     set ended 0
     while {$net ne "NULL" && $steps <= 2 * $flops} {
       incr steps
-      if {"scan_out\[$chain\]" in [lmap b [$net getBTerms] { $b getName }]} {
-        set ended 1
-        break
-      }
-      set step [next_in_chain $net]
+      set step [next_in_chain $net "scan_out\[$chain\]"]
       if {![llength $step]} {
         break
       }
       lassign $step kind inst
-      if {$kind eq "scan"} {
-        incr length
+      if {$kind eq "end"} {
+        set ended 1
+        break
       }
+      incr length
       set net [output_net $inst]
     }
     lappend lengths $length

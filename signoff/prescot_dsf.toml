@@ -33,21 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL keeps the ports with outputs tied low"
 
-[[allow]]
-what = "constant_output"
-names = ["axil_bresp", "axil_rresp"]
-reason = "every AXI4-Lite response is OKAY, unmapped addresses included"
-
-[[allow]]
-what = "unread_input"
-names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
-reason = "registers are 32-bit words, so the byte address bits [1:0] are ignored"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another, RESET_B tied high"
-
 # Budgets of ports that the specification's table leaves to the block: rst_n is a
 # clk_core input released by the chip's reset controller, the scan ports are timed
 # against clk_core in func and everything against scan_clk in shift.
@@ -83,6 +68,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next; they hold data for half a cycle of the launching clock in shift"
 
+# Clock dividers
+[[timing.offset]]
+name = ["u_clock_reset.half_state*", "u_clock_reset.johnson*", "u_clock_reset.u_quarter_mux.clk_func*"]
+reason = "clock dividers clocked ahead of the clk_core tree so that the divided clocks reach their port registers with the insertion delay of clk_core; rst_n, their only port path, is timed on their real clock arrival"
+
 # Domain resets. Each pin is asynchronous and enters a two-flop synchronizer
 # in its own clock, cleared by the registered rst_n; in shift mode scan_mode
 # forces every domain reset inactive behind the synchronizers.
@@ -98,3 +88,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses every domain reset in shift, so the synchronizer outputs never reach a register"
+
+# Coverage
+[[coverage.exclude]]
+module = "dsf_frame_thread"
+text = ["default: begin"]
+reason = "the thread state (5 of 8 codes), next-frame state and payload segment (7 of 8 codes each) are only ever assigned defined codes, so no input reaches their default items"

@@ -129,13 +129,90 @@ proc flow_buffer_clock_muxes {root_port buffer_cell} {
     lassign [$inst getLocation] x y
     set location [list [flow_um $x] [expr {[flow_um $y] - 2 * $::row_height}]]
     set buffer [insert_buffer -buffer_cell $buffer_cell -net $net -location $location \
-      -buffer_name clock_root_$index -net_name clock_root_$index]
+      -buffer_name clock_root_$index -net_name clock_root_net_$index]
     lappend ::flow_clock_root_cells [sta::sta_to_db_inst $buffer]
     incr index
   }
   detailed_placement
   foreach inst $::flow_clock_root_cells {
     $inst setPlacementStatus FIRM
+  }
+}
+
+# In shift mode the divided-clock muxes took scan_clk straight from its port
+# buffer, while the clk_core tree starts behind the root mux and its buffer,
+# and in functional mode the divided trees start a divider's clock-to-output
+# later still. At the slow corner the divided trees then led clk_core's by
+# 1 ns in shift, so crossing paths took hold padding that functional setup
+# paid for. Their scan inputs are taken from the dividers' clock net instead,
+# which carries scan_clk in shift, through a delay cell of the dividers'
+# drive in place of their clock-to-output. In functional mode those inputs
+# are not selected.
+proc flow_align_scan_clocks {root_port delay_cell} {
+  set block [ord::get_db_block]
+  lassign [flow_clock_muxes $root_port] port_buffers muxes
+  set root_mux [sta::sta_to_db_inst [lindex $muxes 0]]
+  set select_net [[$root_mux findITerm S] getNet]
+  set divider [sta::sta_to_db_inst [lindex [flow_divider_registers] 0]]
+  set divider_net [[$divider findITerm CLK] getNet]
+  set root_inputs [lmap iterm [$root_mux getITerms] { if {[$iterm isInputSignal]} { $iterm getNet } else continue }]
+  set delay [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] $delay_cell] scan_clock_delay]
+  $delay setLocation {*}[$divider getLocation]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block scan_clock_delayed]
+  $delayed setSigType CLOCK
+  [$delay findITerm A] connect $divider_net
+  [$delay findITerm X] connect $delayed
+  foreach mux [lrange $muxes 1 end] {
+    foreach iterm [[sta::sta_to_db_inst $mux] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne $select_net && $net in $root_inputs} {
+        $iterm disconnect
+        $iterm connect $delayed
+        puts "scan clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] now from [$divider_net getName] through [$delay getName]"
+      }
+    }
+  }
+  global_connect
+}
+
+# The tree builder leaves a few registers on a branch net, beside more of the
+# next level's buffers, where they see the slew at the end of a long branch
+# wire (226 ps at the typical corner against 150 allowed). Each such group gets
+# a leaf buffer of its own beside it. Dividers stay on the root net, and clock
+# gates and macros are left where the tree builder balanced them.
+proc flow_buffer_branch_sinks {buffer_cell} {
+  set dividers [lmap cell [flow_divider_registers] { get_full_name $cell }]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL" \
+          && [$inst getName] ni $dividers} {
+        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {![llength $sinks] || [llength $sinks] > $buffers} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $sinks \
+      -location [flow_pins_center $sinks] -buffer_name clock_leaf -net_name clock_leaf_net]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    puts "clock leaf: [llength $sinks] registers on [$net getName], beside $buffers buffers, moved behind [get_full_name $buffer]"
   }
 }
 

@@ -33,9 +33,11 @@ if {$step eq "fast"} {
 
 # Shift mode gets a hold pass of its own: the functional constraints hold
 # scan_en low, so the paths from each flop to the next one's scan input are
-# timed only here.
+# timed only here. scan_clk is the only clock in shift, so both corners can
+# share the session: the last flop of a chain misses hold into scan_out at the
+# slow corner, where the clock's mean arrival is latest.
 if {$step eq "shift"} {
-  set corner_names fast
+  set corner_names {slow fast}
   set ::clock_tree_built 1
   flow_load 4_2_hold constraints/shift.sdc
   set_dont_use $dont_use_cells
@@ -102,6 +104,8 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
 # once the trees are built.
 flow_clock_dividers_from_root clk_core
 flow_buffer_clock_muxes clk_core $root_buffer
+flow_align_scan_clocks clk_core sg13g2_dlygate4sd1_1
+flow_buffer_branch_sinks sg13g2_buf_8
 detailed_placement
 check_placement
 

@@ -3,65 +3,104 @@ foreach library [lsort [glob flow/lib/*.tcl]] {
   source $library
 }
 set sdc [flow_env SDC_FILE]
-set corner_names slow
+set step [flow_env ECO_STEP]
 set ::clock_tree_built 1
 
-# EXTRACTED TIMING
-# Slew and setup are repaired once more on the extracted wires: estimates at
-# global route read about 0.5 ns better than extraction on the long control
-# nets of the MAP table and the schedulers.
-# Extraction alters the router's patches in the database, which the router
-# then refuses as non-orthogonal wires (DRT-1010), so it runs in a session of
-# its own.
-if {[flow_env ECO_STEP repair] eq "extract"} {
-  flow_load 5_route $sdc
+# Every net whose pins changed or moved since pins_before loses its wires and
+# is routed again, with antenna rounds and fill after the router.
+proc flow_eco_reroute {pins_before stage} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [flow_net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets rerouted"
+  global_route -end_incremental -congestion_report_file $::flow_dir/$stage.congestion.rpt
+  detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+}
+
+proc flow_eco_start {} {
+  set_dont_use $::dont_use_cells
+  remove_fillers
+  set pins_before [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins_before [$net getName] [flow_net_pins $net]
+  }
+  global_route -start_incremental
+  return $pins_before
+}
+
+# EXTRACTION
+# Estimates at global route read about 0.5 ns better than extraction on the
+# long control nets of the MAP table and the schedulers, so the routed design
+# is repaired once more on extracted wires. Extraction alters the router's
+# patches in the database, which the router then refuses as non-orthogonal
+# wires (DRT-1010), so it runs in a session of its own. The kit's rules are
+# nominal, and sign-off times the slow corner with their capacitance times
+# 1.12 and the fast corner with 0.88, so the SPEF is scaled alike.
+set extraction {extract {5_route slow 1.12} extract_fast {5_3_eco fast 0.88}}
+if {[dict exists $extraction $step]} {
+  lassign [dict get $extraction $step] stage corner factor
+  set corner_names $corner
+  flow_load $stage $sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::flow_dir/5_route.spef
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $::flow_dir/$stage.$corner.spef
   exit
 }
-flow_load 5_route $sdc
-source $platform_dir/setRC.tcl
-read_spef $::flow_dir/5_route.spef
-flow_report_timing 5_3_eco_before
 
-# REPAIR
-# Sign-off reads the slow corner with the maximum RC, 12% more capacitance
-# than this extraction, so slew, capacitance and setup keep a margin.
-set_dont_use $dont_use_cells
-remove_fillers
-set block [ord::get_db_block]
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [flow_net_pins $net]
+# SLOW CORNER REPAIR
+# Slew, capacitance and setup keep a margin for the wires that the ECO itself
+# reroutes. The gated-tree root buffers with more than 8 loads are split here.
+if {$step eq "repair"} {
+  set corner_names slow
+  flow_load 5_route $sdc
+  source $platform_dir/setRC.tcl
+  read_spef $::flow_dir/5_route.slow.spef
+  flow_report_timing 5_3_eco_before
+  set pins_before [flow_eco_start]
+  flow_split_clock_buffers 8
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement
+  flow_eco_reroute $pins_before 5_3_eco
+  flow_save 5_3_eco
+  exit
 }
-global_route -start_incremental
-flow_split_clock_buffers 8
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement
 
-# Every net whose pins changed or moved loses its wires and is routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [flow_net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
+# FAST CORNER HOLD
+# The crossings between the three trees and the port inputs keep 0.1 ns of
+# hold from the tree stage only on estimated wires. With the fast corner
+# alone loaded, the divided clocks' latencies are read right.
+if {$step eq "hold"} {
+  set corner_names fast
+  flow_load 5_3_eco $sdc
+  source $platform_dir/setRC.tcl
+  read_spef $::flow_dir/5_3_eco.fast.spef
+  flow_report_timing 5_4_hold_before
+  set pins_before [flow_eco_start]
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement
+  flow_eco_reroute $pins_before 5_4_hold
+  flow_save 5_4_hold
+  exit
 }
-puts "eco: $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::flow_dir/5_3_congestion.rpt
-detailed_route -output_drc $::flow_dir/5_3_eco.drc.rpt -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $::flow_dir/5_3_eco.drc.rpt -verbose 1
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-flow_save 5_3_eco
+
+flow_fail "unknown ECO_STEP $step"

@@ -22,10 +22,19 @@ if {$step eq "global"} {
   # edge regions; the second pass then places the cells against the pins,
   # with only the bank registers left in the pin channels.
   global_placement -skip_io -density $place_density
+
+  # RESET TREES
+  # Built on the first placement and kept from the timing-driven pass, whose
+  # repair_design would otherwise chain the reset nets again.
+  lassign [flow_buffer_reset_nets sg13g2_buf_4 sg13g2_buf_8 8 64] reset_nets reset_buffers
+  set_dont_touch $reset_nets
+  set_dont_touch $reset_buffers
   source flow/prescot_dsf/pins.tcl
   place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2
   flow_fix_channel_cells
   global_placement -timing_driven -density $place_density
+  unset_dont_touch $reset_nets
+  unset_dont_touch $reset_buffers
   flow_release_channel_cells
   global_connect
   estimate_parasitics -placement

@@ -37,9 +37,12 @@ if {$step eq "global"} {
 
   # REPAIR ON ROUTED WIRES
   # Broadcast nets such as the channel enables reach both threads and both
-  # ports, and their routed length only shows now.
+  # ports, and their routed length only shows now. Slew and capacitance keep
+  # a margin for sign-off's maximum RC and for the detours of detailed
+  # routing, which the bank write data into all four channels of a column
+  # takes.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   detailed_placement
   check_placement

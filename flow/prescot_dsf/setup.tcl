@@ -68,4 +68,8 @@ set max_route_layer Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set layer_adjustment {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.05}
+# The banks take Metal1 to Metal4 edge to edge, so every wire from the pin
+# channels runs up the columns' inner edges. At 0.65 and 0.45 on Metal2 and
+# Metal3 those edges overflowed into the banks (1,405 gcells, nearly all of
+# zero capacity), with the core at 29% usage.
+set layer_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05}
