@@ -245,23 +245,37 @@ The requirements rule in each case below, and the specification follows them.
 Test status
 ===========
 
-The bench runs at commit bc2ceba (seed 1):
+The bench runs at commit 22a5a21 (RTL of ad9394e), seeds 1 to 5. design.json runs
+seed 1.
 
-=================  ========  =====================================================
-run                result    covers
-=================  ========  =====================================================
-``workload``       pass      R1 (saturated), throughput, C4 load
-``registers``      pass      register map, counters, AXI ordering
-``errors``         pass      R4, hold-off and drop, reserved bits, credit saturation
-``maps``           pass      R5, R11, bad MAP headers
-``review_stamps``  pass      C4, C5, C6, R1 (saturated and idle)
-``review``         fail      C1 and C2 pass; fails in the C3 case (after
-                             ``rst_quarter_n`` a 129-byte data frame matches no
-                             queued frame), so C3 and R10 stand as misses
-``resets``         fail      R2, R3: after ``rst_core_n`` released at phase 0, MAPs
-                             starve on channel 0 behind SYNC and data while its
-                             thread keeps losing the MAP token
-=================  ========  =====================================================
+=================  ==========  =====================================================
+run                result      covers
+=================  ==========  =====================================================
+``workload``       5 of 5      R1 (saturated), throughput, C4 load
+``registers``      5 of 5      register map, counters, AXI ordering
+``errors``         5 of 5      R4, hold-off and drop, reserved bits, credit saturation
+``maps``           5 of 5      R5, R11, bad MAP headers
+``review_stamps``  5 of 5      C4, C5, C6, R1 (saturated and idle)
+``review``         3 of 5      C1 and C2 pass in every seed. Seeds 1 and 5 fail in
+                               the C3 case with the MAP source running: a channel
+                               sends no data for 12,032 cycles while MAPs keep
+                               arriving, so C3 and R10 stand as misses
+``resets``         3 of 5      R2, R3. Seeds 1 and 3 fail after ``rst_core_n``: the
+                               MAPs of channel 11 are not all sent within the limit
+                               derived from the queued MAPs, because the MAP turn
+                               is kept per engine thread and not per channel
+=================  ==========  =====================================================
+
+The limits of the MAP and data checks in ``resets`` and ``review`` are derived in
+the bench from the load that each run offers and from the packet rules. The
+``resets`` run offers MAPs about five times faster than the rules can send them,
+so a fixed limit measured the offered load rather than the design.
+
+Two failures of the first test status were closed. A MAP cancelled by
+``rst_half_n`` in the step in which the open frame ended left its length in the
+next data header (the 129-byte frame of ``review`` seed 1, fixed in the frame
+thread). A newer MAP ahead of an older one after ``rst_half_n`` was the bench
+matching a resent MAP to its copy from before the reset.
 
 The two failing runs stay in the bench and are listed in signoff/pending. Their
-causes are in the RTL and are open.
+causes are in the MAP and data scheduling of the frame engine and are open.
