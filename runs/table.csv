@@ -13,3 +13,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 08,sign-off (slow max RC; worst hold over modes and corners),-2.185,-66.740,-0.161,0,0,932114,49012,08-first-signoff.rst
 09,ECO on extracted parasitics (sign-off timing only; slow max RC),-0.473,-9.852,-0.232,0,0,,,09-eco-extracted.rst
 10,placement of commit bc2ceba (clean checkout),-0.026,-0.035,not run,,,,44283,10-placement-current-rtl.rst
+11,ECO on extracted parasitics; timing/clocks/electrical sign-off (RTL 215368b),-1.255,-14.900,-0.052,0,0 (router),,,11-reset-trees-and-route.rst
