@@ -21,11 +21,19 @@ proc flow_eco_reroute {pins_before stage} {
     }
   }
   puts "eco: $rerouted nets rerouted"
-  global_route -end_incremental -congestion_report_file $::flow_dir/$stage.congestion.rpt
+
+  # The new buffers crowd the bank columns' edges, where the incremental
+  # router can leave a few gcells over capacity. The detailed router clears
+  # them, and the stage fails if it leaves a violation.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/$stage.congestion.rpt
   detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    flow_fail "$stage: detailed route ends with $violations violations, see $::flow_dir/$stage.drc.rpt"
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
