@@ -27,8 +27,18 @@ proc flow_eco_reroute {pins_before stage} {
   # them, and the stage fails if it leaves a violation.
   global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/$stage.congestion.rpt
   detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+
+  # A violation that the router's own iterations leave is cleared by routing
+  # its signal nets again from their guides.
+  for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    flow_eco_unroute_violations $::flow_dir/$stage.drc.rpt
+    detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  }
+
+  # Jumpers rewrite the guides, which the router then refuses as congested
+  # (DRT-0352), so the rounds place diodes only.
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
     detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
   }
   set violations [drt::detailed_route_num_drvs]
@@ -38,6 +48,23 @@ proc flow_eco_reroute {pins_before stage} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
+}
+
+proc flow_eco_unroute_violations {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  foreach name $names {
+    set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: [$net getName] unrouted after a violation"
+    }
+  }
 }
 
 proc flow_eco_start {} {
