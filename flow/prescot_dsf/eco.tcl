@@ -56,7 +56,7 @@ proc flow_eco_unroute_violations {report} {
   set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
   close $stream
   foreach name $names {
-    set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+    set net [$block findNet [string range $name 4 end]]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
