@@ -104,7 +104,11 @@ $(PNR)/5_4_hold.odb: $(PNR)/5_3_eco.odb flow/prescot_dsf/eco.tcl
 	$(call run_stage,5_4_extract,ECO_STEP=extract_fast openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 	$(call run_stage,5_4_hold,ECO_STEP=hold openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 
-$(FINAL)/$(DESIGN).odb: $(PNR)/5_4_hold.odb flow/prescot_dsf/final.tcl
+# ECO=0 takes the routed database to the final stage without the two rounds.
+ECO ?= 1
+export FINAL_FROM := $(if $(filter 0,$(ECO)),5_route,5_4_hold)
+
+$(FINAL)/$(DESIGN).odb: $(PNR)/$(FINAL_FROM).odb flow/prescot_dsf/final.tcl
 	@mkdir -p $(FINAL)
 	$(call run_stage,6_final,openroad -no_init -exit flow/prescot_dsf/final.tcl)
 

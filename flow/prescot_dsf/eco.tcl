@@ -108,6 +108,11 @@ if {$step eq "repair"} {
   read_spef $::flow_dir/5_route.slow.spef
   flow_report_timing 5_3_eco_before
   set pins_before [flow_eco_start]
+
+  # The bank write data nets cross the bank columns, where a buffer that this
+  # round added left the router two Metal5 shorts with the macro grid that it
+  # could not clear. They keep their routing from the main route.
+  set_dont_touch [get_nets bank_wr_data*]
   flow_split_clock_buffers 8
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
@@ -130,6 +135,7 @@ if {$step eq "hold"} {
   read_spef $::flow_dir/5_3_eco.fast.spef
   flow_report_timing 5_4_hold_before
   set pins_before [flow_eco_start]
+  set_dont_touch [get_nets bank_wr_data*]
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement

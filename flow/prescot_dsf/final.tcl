@@ -7,7 +7,7 @@ set final_dir [flow_env FINAL_DIR]
 set corner_names slow
 set ::clock_tree_built 1
 
-flow_load 5_4_hold $sdc
+flow_load [flow_env FINAL_FROM] $sdc
 global_connect
 flow_check_macros
 flow_check_supplies
