@@ -111,12 +111,14 @@ if {$step eq "repair"} {
 
   # The bank write data nets cross the bank columns, where a buffer that this
   # round added left the router two Metal5 shorts with the macro grid that it
-  # could not clear. They keep their routing from the main route.
+  # could not clear. They keep their routing from the main route, and are
+  # released before the antenna rounds, which may give them a diode.
   set_dont_touch [get_nets bank_wr_data*]
   flow_split_clock_buffers 8
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.1
+  unset_dont_touch [get_nets bank_wr_data*]
   detailed_placement
   check_placement
   flow_eco_reroute $pins_before 5_3_eco
@@ -137,6 +139,7 @@ if {$step eq "hold"} {
   set pins_before [flow_eco_start]
   set_dont_touch [get_nets bank_wr_data*]
   repair_timing -hold -hold_margin 0.05
+  unset_dont_touch [get_nets bank_wr_data*]
   detailed_placement
   check_placement
   flow_eco_reroute $pins_before 5_4_hold
