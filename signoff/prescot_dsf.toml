@@ -94,3 +94,14 @@ reason = "scan_mode bypasses every domain reset in shift, so the synchronizer ou
 module = "dsf_frame_thread"
 text = ["default: begin"]
 reason = "the thread state (5 of 8 codes), next-frame state and payload segment (7 of 8 codes each) are only ever assigned defined codes, so no input reaches their default items"
+
+[[coverage.exclude]]
+module = "dsf_ingress"
+text = ["always_ff @(posedge queue_clk[i])"]
+reason = "the write queue never holds a third word: a word is pushed at most every other clk_core cycle (each push toggles the half flag, and a new frame's first push waits for its admission verdict), while the head waits at most one cycle for its bank parity, so the tail entry is never loaded"
+
+# Scan-mode clocking
+[[extra_bench]]
+top = "scan_mode_tb"
+files = ["tests/scan_mode_tb.sv"]
+plusargs = ["+test=scan_mode"]

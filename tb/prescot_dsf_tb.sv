@@ -1373,7 +1373,7 @@ module prescot_dsf_tb;
     if (error < 0) error = -error;
     if (error > stamp_error_max) stamp_error_max = error;
     stamp_checks++;
-    if (error > 1)
+    if (error != 0)
       fail($sformatf("channel %0d: SYNC stamp %08h, timestamp at beat 7 was %08h", c, stamp, rx_stamp_ref[c]));
     rx_sync_count[c]++;
     rx_sync_total++;
@@ -1417,6 +1417,13 @@ module prescot_dsf_tb;
     if ((quarter_pin_low && cycle >= quarter_assert + 20) || (glob_pin_low && cycle >= glob_assert + 2))
       if (ts0_valid !== 1'b0 || ts1_valid !== 1'b0 || ts0_credit_ready !== 1'b0 || ts1_credit_ready !== 1'b0)
         fail("TS valid or credit_ready high while the clk_quarter domain is in reset");
+
+    // After rst_n the clk_quarter domain reset passes its cleared synchronizer, so
+    // credit_ready rises at E17, or at E13 where the first clk_quarter edge already
+    // sees rst_glob_q_n high (zero-delay netlists), and never before.
+    if (!glob_pin_low && cycle <= glob_release + 12 && (ts0_credit_ready !== 1'b0 || ts1_credit_ready !== 1'b0))
+      fail($sformatf("credit_ready high %0d clk_core edges after rst_n, before the clk_quarter domain can release",
+                     cycle - glob_release));
   endfunction
 
   // PER-CYCLE WORK
@@ -2181,6 +2188,7 @@ module prescot_dsf_tb;
 
   // REGISTERS
   task automatic test_registers();
+    int pool;
     logic [31:0] data;
     logic [31:0] value;
     logic [1:0] response;
@@ -2191,6 +2199,8 @@ module prescot_dsf_tb;
     mod_extra[9] = 40;
     mod_hold[2] = 1'b1;
     mod_hold[9] = 1'b1;
+    // the saturation section takes about 140,000 cycles
+    watchdog_limit = 600000;
     power_on();
 
     // RESET VALUES
@@ -2349,6 +2359,30 @@ module prescot_dsf_tb;
       reg_write(REG_DROP_DESC, 32'h0);
       reg_expect(REG_DROP_DESC, 32'h0, "cleared");
     end
+
+    // SATURATION
+    // One-beat frames with a reserved bit and header-only MAPs give one event each,
+    // a few more than a 16-bit counter holds, on a clk_core and a clk_half counter.
+    fwd_gap_percent = 0;
+    map_gap_percent = 0;
+    pool = find_exact_map(20);
+    for (int i = 0; i < 65540; i++) begin
+      logic [47:0] desc;
+      desc = with_channel(frame_desc[0], i % 16);
+      desc[47] = 1'b1;
+      send_raw(0, desc, 4, 4'b0, 0);
+      send_map_raw(pool, 32'h0000_0001, 0, 4'b0);
+    end
+    wait_fwd_idle(400000);
+    wait_map_idle(400000);
+    wait_cycles(40);
+    reg_expect(REG_DROP_DESC, 32'h0000_FFFF, "DROP_DESC saturated");
+    reg_expect(REG_MAP_DROP_BAD, 32'h0000_FFFF, "MAP_DROP_BAD saturated");
+    reg_write(REG_DROP_DESC, 32'h0);
+    reg_write(REG_MAP_DROP_BAD, 32'h0);
+    reg_expect(REG_DROP_DESC, 32'h0, "cleared after saturation");
+    reg_expect(REG_MAP_DROP_BAD, 32'h0, "cleared after saturation");
+    map_gap_percent = 20;
     fwd_gap_percent = 15;
     check_credit_balance(16'hFFFF);
     wait_drained(20000, "registers");
@@ -2484,6 +2518,7 @@ module prescot_dsf_tb;
   task automatic test_maps();
     int count;
     mod_slots[11] = 0;
+    watchdog_limit = 400000;
     power_on();
     configure(16'hFFFF, 16'hFFFF, 0, 0);
     feeder_channels = 16'hFFFF;
@@ -2556,6 +2591,36 @@ module prescot_dsf_tb;
     wait_drained(40000, "MAPs after age-out");
     check_credit_balance(16'hFFFF);
     wait_drained(40000, "maps");
+    wait_quiet(400, 10000);
+    check_counters(1'b1);
+
+    // rst_half_n ABORTS UNDER LOAD
+    // Long frames leave a tail in most packets, so a MAP opened when its packet is
+    // planned often waits behind the tail when the clk_half reset aborts every open
+    // splice. The cut MAPs must vanish and no data frame may take their headers.
+    feeder_channels = 16'hFFFF;
+    feeder_min = 200;
+    feeder_max = 1518;
+    feeder_backlog = 900;
+    feeder_on = 1'b1;
+    mapper_period = 300;
+    mapper_max_length = 200;
+    mapper_on = 1'b1;
+    wait_cycles(3000);
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_cycles(200 + $urandom_range(800, 0));
+      pulse_domain_reset(1, RST_HALF_CYCLES, $urandom_range(3, 0));
+      resume_config();
+    end
+    mapper_on = 1'b0;
+    feeder_on = 1'b0;
+    wait_map_idle(20000);
+    wait_drained(80000, "MAPs after rst_half_n aborts");
+    wait_quiet(400, 10000);
+    clear_counters();
+    for (int c = 0; c < NUM_CHANNELS; c++) send_frame(find_frame(60, 300), c, 1'b1);
+    send_map(find_map(20, 100), 16'hFFFF);
+    wait_drained(20000, "after the aborts");
     wait_quiet(400, 10000);
     check_counters(1'b1);
   endtask
@@ -2702,8 +2767,12 @@ module prescot_dsf_tb;
     mapper_on = 1'b0;
     map_gap_percent = 20;
     wait_drained(40000, "after the resets");
+    // a SYNC sent between the clear and its read-back would fail the clear check
+    reg_write(REG_SYNC_INTERVAL, 0);
+    wait_cycles(3000);
     wait_quiet(400, 10000);
     clear_counters();
+    reg_write(REG_SYNC_INTERVAL, 200);
     for (int c = 0; c < NUM_CHANNELS; c++) send_frame(find_frame(60, 300), c, 1'b1);
     send_map(find_map(20, 100), 16'hFFFF);
     wait_drained(20000, "after the resets");
@@ -2720,13 +2789,22 @@ module prescot_dsf_tb;
   // REVIEW CASES
   // A MAP open in the middle of its splice is freed by age or by disabling the
   // channel. The splice must end and never resume, and the freed space is reused.
-  task automatic splice_abort_case(input int channel, input bit by_age, input int aborts_before);
+  // With busy set, the other channels of the port keep the engine thread planning
+  // their packets, so the abort reaches the stalled channel through its saved context.
+  task automatic splice_abort_case(input int channel, input bit by_age, input int aborts_before, input bit busy);
     int pool;
     pool = find_exact_map(800);
     mod_slots[channel] = 2;
     mod_free[channel] = 0;
     mod_hold[channel] = 1'b1;
     give_credits(channel, 2);
+    if (busy) begin
+      feeder_channels = (16'h00FF << (8 * (channel / 8))) & ~16'(1 << channel);
+      feeder_min = 60;
+      feeder_max = 300;
+      feeder_backlog = 300;
+      feeder_on = 1'b1;
+    end
     send_map(pool, 16'(1 << channel));
     wait_packets(channel, mod_received[channel] + 2, 4000, "MAP splice start");
     wait_cycles(200);
@@ -2746,11 +2824,46 @@ module prescot_dsf_tb;
     send_map(find_exact_map(1017), 16'(1 << channel) | 16'h0001);
     wait_map_idle(4000);
     reg_expect(REG_MAP_ABORT, aborts_before + 1, "splice aborted");
+    feeder_on = 1'b0;
     mod_hold[channel] = 1'b0;
     give_credits(channel, 1);
     for (int i = 0; i < 3; i++) send_map(find_map(100, 400), 16'(1 << channel) | 16'h0100);
     wait_drained(30000, "after the splice abort");
     if (rx_map_cut != aborts_before + 1) fail($sformatf("channel %0d resumed the aborted MAP", channel));
+  endtask
+
+  // Port 0 splices MAPs on all its channels while channel 8 has short frames and a
+  // MAP of its own, so channel 8 defers its MAP and asks for the token. Channel 8
+  // then runs out of credits (the ones it held and two more) and port 1 has nothing
+  // else to send. The idle thread
+  // must not keep the turn: the later messages, each a new MAP on every channel of
+  // port 0, must go out meanwhile. All six messages fit in the buffer together.
+  task automatic idle_turn_case();
+    int waited;
+    bit done;
+    mod_slots[8] = 0;
+    mod_free[8] = 0;
+    mod_hold[8] = 1'b1;
+
+    for (int i = 0; i < 12; i++) send_frame(find_frame(60, 100), 8, 1'b1);
+    wait_fwd_idle(8000);
+    for (int i = 0; i < 4; i++) send_map(find_map(120, 160), 16'h00FF);
+    for (int i = 0; i < 2; i++) send_map(find_map(100, 120), 16'h0100);
+    wait_map_idle(4000);
+    wait_cycles(200);
+    give_credits(8, 2);
+    waited = 0;
+    done = 1'b0;
+    while (!done) begin
+      wait_cycles(64);
+      waited += 64;
+      done = 1'b1;
+      for (int c = 0; c < 8; c++) if (mandatory_maps(c) != 0) done = 1'b0;
+      if (waited > 30000) fail("port 0 MAPs held back while port 1 has no picks");
+    end
+    mod_hold[8] = 1'b0;
+    give_credits(8, 1);
+    wait_drained(40000, "MAP turn with an idle port");
   endtask
 
   // Packets of port 0 are saturated and channel 3 has a single credit. rst_core_n
@@ -2841,9 +2954,14 @@ module prescot_dsf_tb;
 
 
     // case 1: aged MAP and disabled channel in mid-splice
-    splice_abort_case(3, 1'b1, 0);
+    splice_abort_case(3, 1'b1, 0, 1'b0);
     reg_expect(REG_MAP_DROP_AGE, 32'd1, "the aged MAP");
-    splice_abort_case(4, 1'b0, 1);
+    splice_abort_case(4, 1'b0, 1, 1'b0);
+    splice_abort_case(13, 1'b1, 2, 1'b1);
+    reg_expect(REG_MAP_DROP_AGE, 32'd2, "the second aged MAP");
+    splice_abort_case(10, 1'b0, 3, 1'b1);
+    // whether channel 8 defers in both its packets depends on where the token is
+    for (int trial = 0; trial < 3; trial++) idle_turn_case();
 
     // case 2: a pending pick lost to rst_core_n costs no credit
     pending_pick_case();
