@@ -245,8 +245,8 @@ The requirements rule in each case below, and the specification follows them.
 Test status
 ===========
 
-The bench runs at commit 22a5a21 (RTL of ad9394e), seeds 1 to 5. design.json runs
-seed 1.
+The bench runs at commit 1716973 (RTL of ad9394e), seeds 1 to 5. design.json runs
+seed 1. The scan-mode bench (outputs move only on rising ``scan_clk``) passes.
 
 =================  ==========  =====================================================
 run                result      covers
@@ -254,7 +254,10 @@ run                result      covers
 ``workload``       5 of 5      R1 (saturated), throughput, C4 load
 ``registers``      5 of 5      register map, counters, AXI ordering
 ``errors``         5 of 5      R4, hold-off and drop, reserved bits, credit saturation
-``maps``           5 of 5      R5, R11, bad MAP headers
+``maps``           4 of 5      R5, R11, bad MAP headers. Seed 2 stops on the splice's
+                               word-request assertion: a MAP cut by ``rst_half_n``
+                               in the step of its channel's context save is saved
+                               as still open and resumes on the next packet
 ``review_stamps``  5 of 5      C4, C5, C6, R1 (saturated and idle)
 ``review``         3 of 5      C1 and C2 pass in every seed. Seeds 1 and 5 fail in
                                the C3 case with the MAP source running: a channel
