@@ -30,7 +30,9 @@ The ECO stage failed three times before it ran through:
 Sign-off of the result::
 
     PASS  design, size, placement, structure, antenna, grid, equiv, crossings,
-          routing, lvs, parasitics, corners, constrained, exceptions, sdc, macros
+          routing, lvs, parasitics, corners, constrained, exceptions, sdc, macros,
+          drc, goals
+    FAIL  record      setup and wire length moved from record 08's runs/signoff.csv
     OPEN  electrical  slow: 2 SRAM inputs over the slew limit (u_desc A_ADDR[4]
                       0.616 ns, 0.595 allowed), 14 pins over capacitance
                       (bank_wr_data[28] 709 fF, 600 allowed)
@@ -43,7 +45,8 @@ Sign-off of the result::
     OPEN  rtl         113 registers behind u_map_buffer.rx_last_keep[3]
     OPEN  bench, coverage, mutants (runs resets and review)
 
-Power, IR, recovery, output hold and port skew failed only on pending rows
+DRC passed in 2130 s. Power is 37.4 mW and the IR drop 0.48%. Power, IR,
+recovery, output hold and port skew failed only on pending rows
 that nothing fails under any more, which are now removed.
 
 The own checks of ``make signoff`` on the same database::

@@ -15,4 +15,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 10,placement of commit bc2ceba (clean checkout),-0.026,-0.035,not run,,,,44283,10-placement-current-rtl.rst
 11,ECO on extracted parasitics; timing/clocks/electrical sign-off (RTL 215368b),-1.255,-14.900,-0.052,0,0 (router),,,11-reset-trees-and-route.rst
 12,sign-off without ECO (clean clone; slow max RC; worst hold over modes and corners),-1.187,-49.780,-0.093,0,0,937584,49404,12-clean-signoff-routed.rst
-13,sign-off after both ECO rounds (clean clone; slow max RC; worst hold over modes and corners),-0.687,-6.090,-0.090,0,pending,,,13-eco-signoff.rst
+13,sign-off after both ECO rounds (clean clone; slow max RC; worst hold over modes and corners),-0.687,-6.090,-0.090,0,0,942661,49738,13-eco-signoff.rst

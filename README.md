@@ -67,11 +67,11 @@ database without the ECO rounds. Bench figures are from the bench of commit
 | outline | about 2:1, long edges north and south | 2719.7 x 1360.8 um core | 13, floorplan check | met |
 | starting utilization | 53% | 53.0% (61.0% placed and routed) | 03, 13 | met |
 | signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 13, `routing` and own checks | met |
-| static IR drop | 3% per rail | 0.48% (ideal supplies at the TopMetal1 pins) | 12, `ir` | met |
-| power, workload | none | 37.3 mW | 12, `power` | measured |
-| DRC, LVS, antennas | clean | clean | 12, 13 | met |
+| static IR drop | 3% per rail | 0.48% (ideal supplies at the TopMetal1 pins) | 13, `ir` | met |
+| power, workload | none | 37.4 mW | 13, `power` | measured |
+| DRC, LVS, antennas | clean | clean | 13 | met |
 | coverage | 90% lines and branches | not measured on the run list (two runs fail) | 13 | open |
-| planned size | about 31,000 cells | 33,055 logic cells, 41,253 synthesized, 49,404 placed | 12 | nearest depth chosen |
+| planned size | about 31,000 cells | 33,055 logic cells, 41,253 synthesized, 49,738 placed and routed | 13 | nearest depth chosen |
 
 ## Closed and open
 
