@@ -59,7 +59,7 @@ module dsf_map_buffer
 
   logic [8:0]  rx_beats_left;
   logic [1:0]  rx_shift;
-  logic [3:0]  rx_last_keep;
+  logic [2:0]  rx_last_keep;    // keep[2:0] of the last beat, whose byte 0 is always kept
   logic [2:0]  rx_slot;
   logic [7:0]  rx_start;
   logic [8:0]  rx_words;
@@ -113,7 +113,7 @@ module dsf_map_buffer
   assign header_take = take && rx_state == RX_HEADER && !in_message;
   assign data_take = take && rx_state == RX_DATA;
   assign final_beat = rx_beats_left == 9'd1;
-  assign beat_good = map_last == final_beat && map_keep == (final_beat ? rx_last_keep : 4'hF);
+  assign beat_good = map_last == final_beat && map_keep == (final_beat ? {1'b1, rx_last_keep} : 4'hF);
   assign allocate = header_take && header_good;
   assign release_message = data_take && !beat_good;
 
@@ -272,7 +272,7 @@ module dsf_map_buffer
 
   always_ff @(posedge message_clk) begin
     rx_shift <= header_pad[1:0];
-    rx_last_keep <= 4'b1111 << header_pad[1:0];
+    rx_last_keep <= 3'b111 << header_pad[1:0];
     rx_slot <= tail;
     rx_start <= fill_address;
     rx_words <= header_words;

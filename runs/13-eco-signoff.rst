@@ -43,6 +43,8 @@ Sign-off of the result::
     FAIL  clocks      slew/typ 158.02 ps at rst_glob_q_n (150 allowed), 1 of 7382 pins
     OPEN  gatesim     run test=resets on the synthesized and final netlists
     OPEN  rtl         113 registers behind u_map_buffer.rx_last_keep[3]
+                      (passes against the same netlists with the RTL of the
+                      commit after this record, see below)
     OPEN  bench, coverage, mutants (runs resets and review)
 
 DRC passed in 2130 s. Power is 37.4 mW and the IR drop 0.48%. Power, IR,
@@ -79,3 +81,10 @@ and CRC registers), whose own timing before placement is already about
 hold misses are on one AXI4-Lite data input, which neither hold round
 repaired. The leaf buffers for clock pins on branch nets leave out the
 registers on the clk_core root, so rst_glob_q_n keeps a 158 ps slew.
+
+Bit 3 of ``u_map_buffer.rx_last_keep`` is always 1, and synthesis replaced
+its flop by a constant, so the ``rtl`` check could not match it and left 113
+registers behind it unproved. The RTL now stores only bits 2 to 0. ``signoff
+run --only rtl`` of that RTL against this record's synthesized and final
+netlists passes every item (2 minutes), so the layout of this record stands
+for the changed RTL.

@@ -92,8 +92,7 @@ Open (each miss stands in signoff/pending with its figure):
   turn is kept per thread, not per channel, and data can stop on a channel
   while MAPs keep arriving). A MAP cut by rst_half_n in the cycle of its
   context save can resume on its next packet (maps run, seed 2 only, caught by
-  an RTL assertion). One register of the MAP buffer is constant, which leaves
-  113 registers unproved by the `rtl` check. Coverage and mutants are
+  an RTL assertion). Coverage and mutants are
   therefore not measured on the project's run list; a scratch copy with
   passing seeds gave 99.34% of lines, 98.80% of branches and 29 of 30 and 18
   of 20 mutants caught.
