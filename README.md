@@ -45,7 +45,9 @@ platform files of OpenROAD-flow-scripts under `$FLOW_HOME` where they lie.
 Layout figures are from record 13: `make signoff` of commit 1716973 (RTL of
 ad9394e) from a clean clone, both ECO rounds included. Record 12 is the same
 database without the ECO rounds. Bench figures are from the bench of commit
-1716973 on the same RTL.
+1716973 on the same RTL. The RTL of commit 94c4f37 differs from it only in
+one register of the MAP buffer, and the `rtl` check proves it equal to record
+13's netlists.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
