@@ -280,5 +280,10 @@ next data header (the 129-byte frame of ``review`` seed 1, fixed in the frame
 thread). A newer MAP ahead of an older one after ``rst_half_n`` was the bench
 matching a resent MAP to its copy from before the reset.
 
+Coverage shows that the third entry of the packer's write queue (R10) is never
+loaded: a word is pushed at most every other cycle and the head waits at most
+one cycle for its bank, so two entries would serve. The entry stays in the RTL
+until the queue is resized, and is excluded from coverage with that reason.
+
 The two failing runs stay in the bench and are listed in signoff/pending. Their
 causes are in the MAP and data scheduling of the frame engine and are open.
