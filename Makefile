@@ -128,13 +128,16 @@ picture: $(FINAL)/$(DESIGN).gds
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command and the
 # project's own checks. Each check runs even when an earlier one fails, and
-# the target fails if any of them does.
+# the target fails if any of them does. The run's figures are written to
+# runs/signoff.csv, which the record check of later runs compares with; set
+# SIGNOFF_RECORD empty to leave that file alone.
 SIGNOFF_OUT ?= $(OUT)/signoff/full
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS := check-clocks check-scan check-fourstate check-divider check-stamp check-final-floorplan check-tm2
 
 signoff: $(FINAL)/$(DESIGN).gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
