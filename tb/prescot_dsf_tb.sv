@@ -1048,6 +1048,16 @@ module prescot_dsf_tb;
     int position;
     int remaining;
     int count;
+    int cuts_before;
+    bit start_due;
+
+    // Cut at word 0 by the clk_core reset: PUSI comes from the lost word, so no pointer
+    // field follows. The channel stays in resync or restart for its next packet.
+    if (pusi && rx_packet_cut && all_stuffing(0)) begin
+      if (!rx_resync[c] && rx_state[c] != 0) close_cut(c, 1'b0);
+      stuffing_packets++;
+      return;
+    end
 
     if (rx_resync[c]) begin
       if (!pusi) return;
@@ -1081,11 +1091,16 @@ module prescot_dsf_tb;
     if (pusi) begin
       pointer = int'(payload[0]);
       if (pointer > PAYLOAD_BYTES - 7) fail($sformatf("channel %0d: pointer field %0d", c, pointer));
+      start_due = 1'b1;
       if (rx_state[c] != 0) begin
         remaining = rx_total[c] - rx_len[c];
         if (pointer == remaining) begin
+          cuts_before = rx_map_cut;
           rx_append(c, 1, pointer);
           frame_done(c);
+          // An abort after word 0 stuffs the rest of the packet, so the frame start
+          // that the pointer announced behind the MAP tail is lost.
+          if (rx_map_cut != cuts_before) start_due = 1'b0;
         end else if (pointer < remaining && may_cut(c)) begin
           rx_append(c, 1, pointer);
           close_cut(c, 1'b0);
@@ -1096,7 +1111,7 @@ module prescot_dsf_tb;
       end else if (pointer != 0) begin
         fail($sformatf("channel %0d: pointer field %0d with no frame open", c, pointer));
       end
-      parse_frames(c, 1 + pointer, 1'b1, 1'b1);
+      parse_frames(c, 1 + pointer, 1'b1, start_due);
     end else begin
       position = 0;
       if (rx_state[c] == 0 && all_stuffing(0)) stuffing_packets++;
