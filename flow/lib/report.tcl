@@ -75,5 +75,7 @@ proc flow_report_timing {stage} {
   report_checks -path_delay max -corner $corner -fields {slew cap fanout}
   report_tns
   report_wns
+  puts "\nELECTRICAL"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
   sta::redirect_file_end
 }

@@ -86,6 +86,65 @@ proc flow_check_setup {} {
   }
 }
 
+# WIRE PARASITICS
+# The platform's Metal5 capacitance is under half of what the kit's extraction
+# gives on this layout, where Metal5 carries every wire across the banks. The
+# values below are fitted to the extracted capacitance of the routed nets
+# (26,700 nets over 20 um, against their routed length on each layer) and
+# scaled by 1.12, as sign-off does at the slow corner. The placement estimate
+# read 0.85 of sign-off's capacitance on nets over 50 fF. Clock wires keep the
+# platform's value, which was within 8%.
+proc flow_set_rc {} {
+  source $::platform_dir/setRC.tcl
+  foreach {layer capacitance} {Metal2 1.93e-4 Metal3 1.87e-4 Metal4 1.75e-4 Metal5 2.08e-4} {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance 2.07e-3 -capacitance 2.02e-4
+}
+
+# REBUFFER CHAINS
+# Names of the rebuffer cells in chains longer than length, each cell driving
+# the next
+proc flow_rebuffer_chains {length} {
+  set driver_of [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+          }
+        }
+      }
+    }
+    dict set driver_of [$inst getName] $driver
+  }
+  set next [dict create]
+  dict for {name driver} $driver_of {
+    if {[dict exists $driver_of $driver]} {
+      dict lappend next $driver $name
+    }
+  }
+  set names {}
+  dict for {name driver} $driver_of {
+    if {[dict exists $driver_of $driver]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]] && [llength [dict get $next [lindex $chain end]]] == 1} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] > $length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
 proc flow_load {stage sdc} {
   flow_start
   read_db $::flow_dir/$stage.odb

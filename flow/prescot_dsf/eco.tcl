@@ -101,12 +101,15 @@ if {[dict exists $extraction $step]} {
 # SLOW CORNER REPAIR
 # Slew, capacitance and setup keep a margin for the wires that the ECO itself
 # reroutes. The gated-tree root buffers with more than 8 loads are split here.
+# Nets that a round adds or changes are estimated from their placement, since
+# without an estimate the repair took their wires as free and left buf_1 cells
+# on 200 fF. The estimate follows every edit that precedes the repair (else
+# EST-0104), and the SPEF goes over it. The SDC is read again once the SPEF is
+# in, because the port budgets count from the tree's mean arrival.
 if {$step eq "repair"} {
   set corner_names slow
   flow_load 5_route $sdc
-  source $platform_dir/setRC.tcl
-  read_spef $::flow_dir/5_route.slow.spef
-  flow_report_timing 5_3_eco_before
+  flow_set_rc
   set pins_before [flow_eco_start]
 
   # The bank write data nets cross the bank columns, where a buffer that this
@@ -115,6 +118,10 @@ if {$step eq "repair"} {
   # released before the antenna rounds, which may give them a diode.
   set_dont_touch [get_nets bank_wr_data*]
   flow_split_clock_buffers 8
+  estimate_parasitics -placement
+  read_spef $::flow_dir/5_route.slow.spef
+  flow_read_sdc $sdc
+  flow_report_timing 5_3_eco_before
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.1
@@ -133,10 +140,12 @@ if {$step eq "repair"} {
 if {$step eq "hold"} {
   set corner_names fast
   flow_load 5_3_eco $sdc
-  source $platform_dir/setRC.tcl
-  read_spef $::flow_dir/5_3_eco.fast.spef
-  flow_report_timing 5_4_hold_before
+  flow_set_rc
   set pins_before [flow_eco_start]
+  estimate_parasitics -placement
+  read_spef $::flow_dir/5_3_eco.fast.spef
+  flow_read_sdc $sdc
+  flow_report_timing 5_4_hold_before
   set_dont_touch [get_nets bank_wr_data*]
   repair_timing -hold -hold_margin 0.05
   unset_dont_touch [get_nets bank_wr_data*]

@@ -28,4 +28,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
+flow_read_sdc $sdc
 flow_report_timing 6_final

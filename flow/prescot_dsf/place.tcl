@@ -11,7 +11,7 @@ if {$step eq "global"} {
   flow_check_macros
   flow_check_supplies 0
   set_dont_use $dont_use_cells
-  source $platform_dir/setRC.tcl
+  flow_set_rc
 
   # PORT BUFFERS
   buffer_ports
@@ -45,7 +45,7 @@ if {$step eq "global"} {
 
 flow_load 3_1_global $sdc
 set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
+flow_set_rc
 
 # SCAN CHAINS
 stitch_scan_chains $::flow_dir/3_1_scan.rpt

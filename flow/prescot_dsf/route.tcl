@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 if {$step eq "global"} {
   flow_load 4_cts $sdc
   set_dont_use $dont_use_cells
-  source $platform_dir/setRC.tcl
+  flow_set_rc
 
   # GLOBAL ROUTE
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -33,6 +33,7 @@ if {$step eq "global"} {
     flow_fail "global route overflows on $overflow gcells, see $::flow_dir/5_1_congestion.rpt"
   }
   estimate_parasitics -global_routing
+  flow_read_sdc $sdc
   flow_report_timing 5_1_grt_before_repair
 
   # REPAIR ON ROUTED WIRES
@@ -40,10 +41,21 @@ if {$step eq "global"} {
   # ports, and their routed length only shows now. Slew and capacitance keep
   # a margin for sign-off's maximum RC and for the detours of detailed
   # routing, which the bank write data into all four channels of a column
-  # takes.
+  # takes. With the fitted wire capacitance, one endpoint in ten still read
+  # over 0.1 ns better here than at sign-off, so setup keeps that margin.
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+
+  # REBUFFER CHAINS
+  # repair_timing strung up to 41 rebuffer cells in a row on the stamp
+  # paths, which then missed by 1.5 ns once placed. Chains of more than three
+  # are taken out again.
+  set chained [flow_rebuffer_chains 3]
+  puts "rebuffer chains: [llength $chained] cells removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $::flow_dir/5_1_congestion_repair.rpt
