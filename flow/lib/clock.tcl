@@ -178,11 +178,12 @@ proc flow_align_scan_clocks {root_port delay_cell} {
 
 # The tree builder leaves a few registers on a branch net, beside more of the
 # next level's buffers, where they see the slew at the end of a long branch
-# wire (226 ps at the typical corner against 150 allowed). Each such group gets
-# a leaf buffer of its own beside it. Dividers stay on the root net, and clock
-# gates and macros are left where the tree builder balanced them.
+# wire (226 ps at the typical corner against 150 allowed) and arrive a level
+# early. Each such group gets a leaf buffer of its own beside it. Dividers
+# stay on the root net, and clock gates and macros are left where the tree
+# builder balanced them.
 proc flow_buffer_branch_sinks {buffer_cell} {
-  set dividers [lmap cell [flow_divider_registers] { get_full_name $cell }]
+  set dividers [lmap cell [flow_divider_registers] { [sta::sta_to_db_inst $cell] getName }]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -202,7 +203,7 @@ proc flow_buffer_branch_sinks {buffer_cell} {
         lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
-    if {![llength $sinks] || [llength $sinks] > $buffers} {
+    if {![llength $sinks] || !$buffers} {
       continue
     }
     set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $sinks \
@@ -213,6 +214,278 @@ proc flow_buffer_branch_sinks {buffer_cell} {
       }
     }
     puts "clock leaf: [llength $sinks] registers on [$net getName], beside $buffers buffers, moved behind [get_full_name $buffer]"
+  }
+}
+
+proc flow_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc flow_inst_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Late arrival of the rising clock edge at a pin at one corner, by clock
+proc flow_pin_arrivals {pin corner} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock] && $path_corner eq $corner} {
+      dict set found $clock [$path arrival]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Clock pins of the flip-flops and macros that launch or capture data, by
+# database name, with their late arrival at one corner, by clock:
+# {clock {pin seconds ...}}. Dividers and clock gates are left out, as in the
+# project's clock check. Offsets in the same form are added where given.
+proc flow_data_sinks {corner {offsets {}}} {
+  sta::worst_slack_cmd max
+  set dividers [lmap cell [flow_divider_registers] { get_full_name $cell }]
+  set pins [all_registers -edge_triggered -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set port [$pin liberty_port]
+        if {$port ne "NULL" && $port ne "" && [get_property $port is_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set found {}
+  foreach pin $pins {
+    if {[get_full_name [$pin instance]] in $dividers} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict for {clock arrival} [flow_pin_arrivals $pin $corner] {
+      if {[dict exists $offsets $clock $name]} {
+        set arrival [expr {$arrival + [dict get $offsets $clock $name]}]
+      }
+      dict lappend found $clock $name $arrival
+    }
+  }
+  return $found
+}
+
+# Difference between two sets of data sink arrivals, by clock and pin
+proc flow_arrival_offsets {estimated routed} {
+  set offsets {}
+  dict for {clock sinks} $routed {
+    dict for {pin arrival} $sinks {
+      if {[dict exists $estimated $clock $pin]} {
+        dict set offsets $clock $pin [expr {$arrival - [dict get $estimated $clock $pin]}]
+      }
+    }
+    set values [dict values [dict get $offsets $clock]]
+    puts [format "clock arrival offsets: %s, %d sinks, %.3f to %.3f ns" $clock [llength $values] \
+      [expr {[tcl::mathfunc::min {*}$values] * 1e9}] [expr {[tcl::mathfunc::max {*}$values] * 1e9}]]
+  }
+  return $offsets
+}
+
+# Names of the sink pins below a clock net, through buffers and gates
+proc flow_tree_sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        dict set found "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  return $found
+}
+
+# Spread of a clock's sink arrivals when those below a branch move by shift
+proc flow_shifted_spread {sinks branch shift} {
+  set low 1e9
+  set high -1e9
+  foreach {pin arrival} $sinks {
+    if {[dict exists $branch $pin]} {
+      set arrival [expr {$arrival + $shift}]
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [expr {$high - $low}]
+}
+
+# Widest arrival difference that a crossing between a divided clock and its
+# root clock can see, when the divided sinks below a branch move by shift
+proc flow_crossing_bound {root_sinks sinks branch shift} {
+  set low 1e9
+  set high -1e9
+  foreach {pin arrival} $sinks {
+    if {[dict exists $branch $pin]} {
+      set arrival [expr {$arrival + $shift}]
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  set root_times [dict values $root_sinks]
+  set root_low [tcl::mathfunc::min {*}$root_times]
+  set root_high [tcl::mathfunc::max {*}$root_times]
+  return [expr {max($high - $root_low, $root_high - $low)}]
+}
+
+# The newer of the two nets goes, so that the tree keeps its own net names.
+proc flow_bypass_buffer {inst} {
+  set input [[flow_inst_input $inst] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  if {[$input getId] > [$output getId]} {
+    set kept $output
+    set dropped $input
+  } else {
+    set kept $input
+    set dropped $output
+  }
+  foreach iterm [$dropped getITerms] {
+    $iterm disconnect
+    $iterm connect $kept
+  }
+  odb::dbNet_destroy $dropped
+}
+
+# The tree builder pads each register tree with a chain of delay buffers up
+# to the mean arrival of the gated subtrees beside it, so the ungated
+# registers can land after the latest gated ones (four buffers on clk_core,
+# 0.13 ns late, on one placement). Each chain is cut back to the length that
+# gives its clock's data sinks the least spread. The tree builder's
+# -delay_buffer_derate is accepted but not used by this OpenROAD.
+#
+# A divided clock's chain is judged by the widest arrival difference between
+# its data sinks and the root clock's, because they exchange data. Judged by
+# its own spread, the clk_half chain kept two buffers and put the whole
+# clk_half tree in the late half of clk_core (crossing 0.516 ns at global
+# route, slow corner). The root clock's chain goes first, so the divided ones
+# see its final arrivals.
+proc flow_trim_delay_chains {root_clock corner {offsets {}}} {
+  set tops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_regs_*_$root_clock [$inst getName]]} {
+      set tops [linsert $tops 0 $inst]
+    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend tops $inst
+    }
+  }
+  foreach top $tops {
+    estimate_parasitics -placement
+    set sinks [flow_data_sinks $corner $offsets]
+    set chain {}
+    set net [[flow_inst_input $top] getNet]
+    while {1} {
+      set driver [flow_net_driver $net]
+      set loads [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]
+      if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [llength $loads] != 1} {
+        break
+      }
+      set chain [linsert $chain 0 $driver]
+      set net [[flow_inst_input $driver] getNet]
+    }
+    if {![llength $chain]} {
+      continue
+    }
+    set source [flow_pin_arrivals [sta::find_pin "[[lindex $chain 0] getName]/A"] $corner]
+    if {[dict size $source] != 1} {
+      flow_fail "delay chain ahead of [$top getName] carries [dict size $source] clocks at $corner"
+    }
+    lassign $source clock start
+    set branch [flow_tree_sinks [[$top getFirstOutput] getNet]]
+    if {$clock eq $root_clock} {
+      set measure [list flow_shifted_spread [dict get $sinks $clock] $branch]
+    } else {
+      set measure [list flow_crossing_bound [dict get $sinks $root_clock] [dict get $sinks $clock] $branch]
+    }
+    set best 0
+    set best_spread [{*}$measure 0.0]
+    set first_spread $best_spread
+    for {set count 1} {$count <= [llength $chain]} {incr count} {
+      set pin [sta::find_pin "[[lindex $chain [expr {$count - 1}]] getName]/X"]
+      set shift [expr {$start - [dict get [flow_pin_arrivals $pin $corner] $clock]}]
+      set spread [{*}$measure $shift]
+      if {$spread <= $best_spread} {
+        set best $count
+        set best_spread $spread
+      }
+    }
+    foreach inst [lrange $chain 0 [expr {$best - 1}]] {
+      flow_bypass_buffer $inst
+    }
+    puts [format "clock delay chain: %s, %d of %d delay buffers removed, %s spread %.3f ns, estimated %.3f ns" \
+      [$top getName] $best [llength $chain] $clock [expr {$first_spread * 1e9}] [expr {$best_spread * 1e9}]]
+  }
+  estimate_parasitics -placement
+}
+
+# The divided trees are shallower than the clk_core tree, so their registers
+# land early against the clk_core registers that they exchange data with and
+# that share scan_clk with them in shift. Each divided tree gets delay
+# buffers at its root for as long as that narrows the widest arrival
+# difference between its data sinks and the root clock's.
+proc flow_balance_divided_clocks {root_clock buffer_cell corner {offsets {}}} {
+  foreach clock [get_clocks *] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    set name [get_name $clock]
+    set mux_net [[sta::sta_to_db_pin [lindex [get_property $clock sources] 0]] getNet]
+    set root_buffer ""
+    foreach iterm [$mux_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set root_buffer [$iterm getInst]
+      }
+    }
+    set tree_net [[$root_buffer getFirstOutput] getNet]
+    lassign [$root_buffer getLocation] x y
+    estimate_parasitics -placement
+    set sinks [flow_data_sinks $corner $offsets]
+    set first [flow_crossing_bound [dict get $sinks $root_clock] [dict get $sinks $name] {} 0.0]
+    set best $first
+    set count 0
+    while {1} {
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$tree_net getName]] \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name clock_delay -net_name clock_delay_net]
+      [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      set sinks [flow_data_sinks $corner $offsets]
+      set spread [flow_crossing_bound [dict get $sinks $root_clock] [dict get $sinks $name] {} 0.0]
+      if {$spread >= $best} {
+        flow_bypass_buffer [sta::sta_to_db_inst $buffer]
+        break
+      }
+      set best $spread
+      incr count
+    }
+    estimate_parasitics -placement
+    puts [format "clock delay: %d buffers at the root of %s, crossing bound with %s %.3f ns, was %.3f ns" \
+      $count $name $root_clock [expr {$best * 1e9}] [expr {$first * 1e9}]]
   }
 }
 

@@ -20,8 +20,9 @@ if {$step eq "fast"} {
   set ::clock_tree_built 1
   flow_load 4_1_tree $sdc
   set_dont_use $dont_use_cells
-  source $platform_dir/setRC.tcl
+  flow_set_rc
   estimate_parasitics -placement
+  flow_read_sdc $sdc
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   check_placement
@@ -41,8 +42,9 @@ if {$step eq "shift"} {
   set ::clock_tree_built 1
   flow_load 4_2_hold constraints/shift.sdc
   set_dont_use $dont_use_cells
-  source $platform_dir/setRC.tcl
+  flow_set_rc
   estimate_parasitics -placement
+  flow_read_sdc constraints/shift.sdc
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   detailed_placement
   check_placement
@@ -57,8 +59,9 @@ if {$step eq "slow"} {
   set ::clock_tree_built 1
   flow_load 4_3_shift $sdc
   set_dont_use $dont_use_cells
-  source $platform_dir/setRC.tcl
+  flow_set_rc
   estimate_parasitics -placement
+  flow_read_sdc $sdc
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   global_connect
@@ -74,7 +77,7 @@ if {$step eq "slow"} {
 
 flow_load 3_place $sdc
 set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
+flow_set_rc
 
 # CLOCK ROOT
 # clk_core enters at the middle of the north edge. The root mux, the dividers
@@ -99,13 +102,40 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -distance_between_buffers $buffer_distance \
   -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# FANOUT
+# The gated trees' first buffers drive 16 loads. They are split here rather
+# than after routing, so that the balance below sees the final tree.
+flow_split_clock_buffers $cluster_size
+
 # DIVIDERS AND ROOT BUFFERS
 # The tree builder stops at a buffer on a clock root, so the mux buffers go in
 # once the trees are built.
 flow_clock_dividers_from_root clk_core
 flow_buffer_clock_muxes clk_core $root_buffer
-flow_align_scan_clocks clk_core sg13g2_dlygate4sd1_1
+# The divided trees start a divider's clock-to-output after the root in
+# functional mode. With sg13g2_dlygate4sd1_1 in its place they started
+# 0.16 ns early in shift at the slow corner.
+flow_align_scan_clocks clk_core sg13g2_dlygate4sd2_1
 flow_buffer_branch_sinks sg13g2_buf_8
+
+# BALANCE
+# The trees are balanced on placement estimates corrected by global routes.
+# On global routes the clk_half sinks land 0.04 to 0.38 ns later than the
+# placement estimate says and the clk_core sinks -0.13 to +0.22 ns, so trees
+# balanced on the estimate alone left clk_half late against clk_core. These
+# routes are only a measure, and the route stage routes again from scratch.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+set estimated [flow_data_sinks slow]
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+set offsets [flow_arrival_offsets $estimated [flow_data_sinks slow]]
+
+flow_trim_delay_chains clk_core slow $offsets
+flow_balance_divided_clocks clk_core $root_buffer slow $offsets
 detailed_placement
 check_placement
 
