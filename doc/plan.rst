@@ -355,19 +355,26 @@ ticks after the limit.
 A slot with a splice in progress on some channel is freed only after the frame engine
 has aborted that splice and acknowledged. The aborted channel stuffs the rest of the
 packet with 0xFF and never resumes the message, so no bytes of a later message can be
-sent under the aborted one's header. MAP_ABORT counts every aborted splice.
+sent under the aborted one's header. A MAP opened for a packet but not yet started
+vanishes, unless the packet's pointer field already points at it. Such a MAP is cut
+after its header, because the pointer must find a frame start. MAP_ABORT counts every
+aborted splice.
 
 Splice reads come from clk_core and have priority over MAP writes on the macro.
 
 The macro gives 2 bytes per clk_core cycle and a port sends 1, so only one engine
-thread reads MAP words at a time. It holds the MAP read token from the planning of
-the packet in which a MAP starts or continues until the MAP body has been sent or the
-packet ends. A thread that waits for the token, or defers a MAP for the second time,
-raises a request, and the other thread then opens no new MAP until the requester has
-held the token once, so the ports take turns. A first deferral raises no request,
-because the token would then stand idle until the deferring thread plans its next
-packet. A waiting MAP is deferred only while the other thread holds the token or has
-the turn, and round robin in the MAP class serves each channel in turn.
+thread reads MAP words at a time. It holds the MAP read token from the open of a MAP,
+or from the planning of a packet in which a MAP continues, until the last word of the
+MAP has been read or the packet ends. The words already in the thread's buffer go out
+after the token has passed on.
+
+A thread that holds a MAP back for the token (a SYNC packet whose MAP choice is still
+open, or a packet with nothing else to send) has the token next, and the other thread
+opens no new MAP meanwhile. A channel whose MAP was deferred for the token is owed a
+MAP turn until a MAP starts on it. While a thread has an owed channel that its
+scheduler may pick (enabled, with a credit), the other thread opens no new MAP unless
+the owing thread held the token last, so the two ports take turns. The owed channel
+keeps its place in the round robin, so a deferral costs no other channel a packet.
 
 TS packets
 ==========
@@ -404,6 +411,9 @@ Payload rules:
 
 - PUSI is 1 if and only if a MAC frame starts in the packet. Payload byte 0 is then
   the pointer field, the number of bytes before the first frame start.
+- An abort that cuts the open MAP after word 0 stuffs the rest of the packet, so the
+  frame start that the pointer field announced behind the MAP's tail is then lost.
+  That frame starts the channel's next packet.
 - PUSI is decided when the packet starts, from the frames ready then. A packet with
   PUSI 0 carries only the tail of the open frame and stuffing. In a packet with PUSI
   1 the first new frame follows the pointer field and the tail, and further data
@@ -412,17 +422,32 @@ Payload rules:
   header never straddles two packets. Otherwise the rest of the packet is 0xFF and the
   frame starts the channel's next packet. While an engine thread holds such a parked
   descriptor, it starts other data frames only where 13 bytes remain, so a gap of 6 to
-  12 bytes may then be stuffed although a short header would fit.
+  12 bytes may then be stuffed although a short header would fit. A MAP due in the
+  channel's next packet goes before the parked frame, which follows the MAP where 13
+  bytes remain.
 - A MAP starts only as the first new frame of a packet (after the pointer field and
   the tail of the open frame, or after a SYNC), and only in a packet whose engine
-  thread holds the MAP read token (one thread at a time). While a MAP waits on a
-  channel, no further data frame starts on it in the packet, so the next packet
-  carries the MAP.
+  thread holds the MAP read token (one thread at a time). Data frames follow the MAP
+  in its packet. While a MAP waits on a channel and none has started in the packet,
+  no further data frame starts on it, so the next packet carries the MAP.
+- While data waits on a channel, its MAPs are limited by a MAP allowance of 23 bytes
+  (an eighth of the payload) per packet of the channel, with at most 92 bytes saved
+  up. Each MAP started outside a SYNC packet takes its whole frame (L + 10 bytes)
+  off, down to -256. A packet that begins with the allowance at 0 or below starts no
+  MAP and carries data frames only. A SYNC packet carries the waiting MAP whatever
+  the allowance, and that MAP takes nothing off. So, outside SYNC packets, a MAP
+  source as fast as a channel's packets leaves its data about seven eighths of the
+  payload, and after the longest MAP the next one waits for at most 12 packets of its
+  channel.
 - A packet planned while the other thread holds the token, or while the other
-  thread has the turn, defers the waiting MAP. Such a packet carries the tail of the
-  open frame and data frames as if no MAP waited, so the port is not held up by the
-  other port's MAP. A thread waits for the token only for a packet that has nothing
-  else to carry.
+  thread has the turn, defers the waiting MAP and owes the channel a MAP turn. Such
+  a packet carries the tail of the open frame and data frames as if no MAP waited,
+  so the port is not held up by the other port's MAP. A thread waits for the token
+  only for a packet that has nothing else to carry.
+- A SYNC packet starts without waiting for the token, and its MAP may still take the
+  token until the SYNC has reached payload word 2. The stamp stage holds word 3 until
+  the port has taken word 2, so a MAP opened by then is ready before word 4. A MAP
+  that has no token by then is deferred.
 - Once stuffing starts in a packet, the rest of that packet is 0xFF. A channel that
   runs out of ready frames stuffs the same way.
 - A SYNC always starts a payload (PUSI 1, pointer 0x00). While a SYNC is due on a

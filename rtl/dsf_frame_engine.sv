@@ -97,7 +97,11 @@ module dsf_frame_engine
   logic [1:0][2:0]        event_channel;
   logic [1:0]             token_hold;
   logic [1:0]             token_want;
+  logic [1:0]             token_wait;
   logic [1:0]             token_turn;
+  logic [1:0]             token_ask;       // waits, or an owed MAP turn ready to go
+  logic [1:0][7:0]        map_owed;
+  logic [1:0]             owed_ready;
   logic [1:0][7:0]        map_open;
   logic                   token_last;      // thread that took the token last
   logic [1:0][31:0]       crc_state;
@@ -110,8 +114,9 @@ module dsf_frame_engine
   assign step[1] = !phase[0];
 
   // MAP TOKEN
-  // When both threads want the token, the one that did not hold it last goes
-  // first, so neither port can starve the other of MAP packets.
+  // A thread that holds a MAP back for the token goes before one that does
+  // not. Otherwise, when both threads want it, the one that did not hold it
+  // last goes first, so neither port can starve the other of MAP packets.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       token_last <= 1'b0;
@@ -122,8 +127,11 @@ module dsf_frame_engine
     end
   end
 
-  assign token_turn[0] = !token_want[1] || token_last;
-  assign token_turn[1] = !token_want[0] || !token_last;
+  assign token_ask = token_want | owed_ready;
+  assign token_turn[0] = token_wait[0] ? (!token_wait[1] || token_last)
+                                       : (!token_wait[1] && (!token_ask[1] || token_last));
+  assign token_turn[1] = token_wait[1] ? (!token_wait[0] || !token_last)
+                                       : (!token_wait[0] && (!token_ask[0] || !token_last));
 
   // PORT SCHEDULERS
   for (genvar t = 0; t < 2; t++) begin : g_thread
@@ -141,6 +149,8 @@ module dsf_frame_engine
       .data_pending      (desc_avail[8 * t +: 8] | frame_open[t]),
       .chan_enable       (chan_enable[8 * t +: 8]),
       .map_open          (map_open[t]),
+      .map_owed          (map_owed[t]),
+      .owed_ready        (owed_ready[t]),
       .map_start_ok      (token_hold[t] || (!token_hold[1 - t] && token_turn[t])),
       .map_resume_ok     (!token_hold[1 - t]),
       .pick_valid        (pick_valid[t]),
@@ -197,7 +207,9 @@ module dsf_frame_engine
       .token_turn       (token_turn[t]),
       .token_hold       (token_hold[t]),
       .token_want       (token_want[t]),
+      .token_wait       (token_wait[t]),
       .map_open         (map_open[t]),
+      .map_owed         (map_owed[t]),
       .crc_state        (crc_state[t]),
       .crc_data         (crc_data[t]),
       .crc_next         (crc_next),

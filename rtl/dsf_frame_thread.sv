@@ -62,7 +62,9 @@ module dsf_frame_thread
   input  logic                      token_turn,        // a new MAP may take it
   output logic                      token_hold,
   output logic                      token_want,
+  output logic                      token_wait,        // a MAP is held back until the token is free
   output logic [7:0]                map_open,          // channel context inside a MAP
+  output logic [7:0]                map_owed,          // MAP deferred for the token
 
   // SHARED CRC-32
   output logic [31:0]               crc_state,
@@ -124,6 +126,7 @@ module dsf_frame_thread
   logic [2:0]  channel;
   logic        pusi;
   logic        sync_packet;
+  logic        header_owed;     // the pointer field announces a frame not yet started
   logic        poisoned;        // picked before or during a port reset
   logic [4:0]  words_sent;
   logic [2:0]  segment;
@@ -348,13 +351,17 @@ module dsf_frame_thread
   logic        want_map;
   logic        want_data;
   logic        token_ok;
-  logic        map_blocked;
+  logic        map_choice;
   logic        map_wait;
+  logic        sync_window;
+  logic        sync_wait;
   logic        defer;
   logic        skip_map;
-  logic        deferred_before;
+  logic        map_started;     // a MAP started in this packet
+  logic        data_packet;     // MAP allowance spent, packet of data frames only
   logic        plan_settled;
   logic        held_here;
+  logic        held_next;
   logic        header_fits;
   logic        next_go;
   logic        cancel_next;
@@ -398,7 +405,7 @@ module dsf_frame_thread
   always_comb begin
     if (next_go) begin
       boundary_segment = SEG_HEADER;
-    end else if (next_busy || want_map || want_data || cancel_next) begin
+    end else if (next_busy || want_map || want_data || load_held || cancel_next) begin
       boundary_segment = SEG_WAIT;
     end else begin
       boundary_segment = SEG_STUFF;
@@ -409,17 +416,29 @@ module dsf_frame_thread
   // The running channel is handled from its live state, every other channel
   // from its saved context, one per step.
   logic       live_abort;
+  logic       abort_later;
   logic       cut_map;
   logic       live_ack;
   logic [7:0] stored_ack;
 
   assign live_abort = step && (state == ST_PLAN || state == ST_RUN || state == ST_DRAIN)
                    && map_abort_req[channel];
+  // A MAP whose header has begun, or which the pointer field of the running
+  // packet already announces, is cut after its header instead of cancelled,
+  // because the pointer must find a frame start. The flag is registered in the
+  // cycle before the step from registers that change only in steps, so it
+  // adds no logic to the step paths.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      abort_later <= 1'b0;
+    end else begin
+      abort_later <= frame_mode != FRAME_MAP && next_map && next_state != NEXT_NONE && state == ST_RUN
+                  && (segment == SEG_HEADER || (header_owed && next_state == NEXT_READY));
+    end
+  end
   assign cut_map = live_abort && frame_mode == FRAME_MAP;
-  assign cancel_next = live_abort && frame_mode != FRAME_MAP && next_map && next_state != NEXT_NONE
-                    && !(state == ST_RUN && segment == SEG_HEADER);
-  assign live_ack = live_abort && !(frame_mode != FRAME_MAP && next_map && next_state != NEXT_NONE
-                                    && state == ST_RUN && segment == SEG_HEADER);
+  assign cancel_next = live_abort && frame_mode != FRAME_MAP && next_map && next_state != NEXT_NONE && !abort_later;
+  assign live_ack = live_abort && !abort_later;
 
   always_comb begin
     stored_ack = '0;
@@ -438,29 +457,46 @@ module dsf_frame_thread
   // that cannot have the token is deferred and the packet carries data, so a
   // port never idles while the other thread reads its MAP. Otherwise a waiting
   // MAP stops further data frames, so that the next packet carries it.
+  // While data waits, a channel's MAPs are limited to an eighth of its
+  // payload bytes (MAP ALLOWANCE), so a MAP source as fast as the channel's
+  // packets cannot stop its data. A packet with the allowance spent carries
+  // data only. A SYNC packet still carries the waiting MAP after the SYNC, and
+  // that MAP spends no allowance.
+  // A SYNC packet starts at once and keeps its MAP choice open until the SYNC
+  // has reached word 2. The stamp stage holds word 3 until the port has taken
+  // word 2, so an open issued by then completes before word 4 is needed.
   assign frame_allowed = next_state == NEXT_NONE && !(sync_due[channel] && !sync_packet)
                       && (state == ST_PLAN || (state == ST_RUN && pusi && segment != SEG_STUFF));
   assign map_candidate = map_pending[channel] && !map_abort_req[channel] && frame_mode != FRAME_MAP
                       && frame_end <= LAST_MAP_START;
   assign token_ok = token_hold || (token_free && token_turn);
-  assign map_blocked = frame_allowed && map_candidate && state == ST_PLAN && !held_here && !token_ok;
-  assign map_wait = map_blocked && frame_mode == FRAME_NONE && !desc_avail[channel];
-  assign defer = map_blocked && !map_wait;
-  assign want_map = frame_allowed && map_candidate && state == ST_PLAN && !held_here && token_ok;
+  assign sync_window = sync_packet && (state == ST_PLAN
+                                       || (state == ST_RUN && segment == SEG_SYNC && sync_index <= 3'd2));
+  assign map_choice = frame_allowed && map_candidate && !skip_map && !data_packet
+                   && (state == ST_PLAN || (sync_packet && state == ST_RUN && segment == SEG_SYNC));
+  assign want_map = map_choice && token_ok && (state == ST_PLAN || sync_window);
+  assign sync_wait = map_choice && !token_ok && sync_window;
+  assign map_wait = map_choice && !token_ok && !sync_packet && frame_mode == FRAME_NONE && !desc_avail[channel]
+                 && !held_here;
+  assign defer = map_choice && !want_map && !sync_wait && !map_wait;
   assign want_data = frame_allowed && desc_avail[channel] && !held_here
-                  && !(map_pending[channel] && frame_mode != FRAME_MAP && !skip_map && !defer)
+                  && !(map_pending[channel] && !map_started && !data_packet && !skip_map && !defer)
                   && (held_valid ? frame_end <= LAST_DATA_START && frame_mode != FRAME_MAP
                                  : frame_end <= LAST_MAP_START);
-  assign plan_settled = state == ST_PLAN && !next_busy && !want_map && !want_data && !held_here
+  assign plan_settled = state == ST_PLAN && (!next_busy || sync_packet) && !want_map && !want_data && !held_next
                      && !map_wait && !(frame_mode == FRAME_MAP && !token_hold);
 
   // HELD DESCRIPTOR
   // A descriptor popped for a frame that cannot start in its packet (header
   // does not fit, or the MAP before it was aborted) waits here for the next
   // packet of its channel. While it is taken, pops keep 13 bytes of room and
-  // never run during a MAP body, so a second one is never needed.
+  // never run during a MAP body, so a second one is never needed. A MAP due
+  // in the packet goes first, and the held frame follows it where 13 bytes
+  // remain, so a parked frame does not cost the channel its MAP turn.
   assign held_here = held_valid && held_channel == channel;
-  assign load_held = step && state == ST_PLAN && next_state == NEXT_NONE && held_here;
+  assign held_next = held_here && next_state == NEXT_NONE && !want_map && !sync_wait;
+  assign load_held = step && held_next
+                  && (state == ST_PLAN || (state == ST_RUN && frame_allowed && frame_end <= LAST_DATA_START));
   assign park = step && next_state == NEXT_READY && !next_map
              && ((state == ST_RUN && segment == SEG_STUFF) || state == ST_DRAIN
                  || (plan_settled && !header_fits));
@@ -720,11 +756,11 @@ module dsf_frame_thread
     end else if (step) begin
       case (next_state)
         NEXT_NONE: begin
+          hcs_state <= 16'hFFFF;
+          hcs_index <= '0;
           if (load_held) begin
             next_state <= NEXT_HCS;
             next_map <= 1'b0;
-            hcs_state <= 16'hFFFF;
-            hcs_index <= '0;
           end else if (want_map) begin
             next_state <= NEXT_OPEN;
             next_map <= 1'b1;
@@ -810,24 +846,27 @@ module dsf_frame_thread
   assign pop_channel = channel;
 
   // MAP TOKEN
-  // The token is taken for a new MAP at planning, or when a channel inside a
-  // MAP is accepted from the scheduler, and given back once the MAP body has
-  // been sent or the packet ends. A thread that waits for it, or defers a MAP
-  // for the second time, raises token_want, and the other thread then takes it
-  // for no new MAP until this one has had its turn. A first deferral does not
-  // raise it, because the token would then idle until this thread plans its
-  // next packet. The want is dropped when the port runs out of picks, so an
-  // idle port never holds back the other one.
+  // The token is taken for a new MAP at planning or in the first words of a
+  // SYNC packet, or when a channel inside a MAP is accepted from the
+  // scheduler, and given back once the last MAP word has been read or the
+  // packet ends. A thread that waits for it raises token_want, and the other
+  // thread then takes it for no new MAP until this one has had its turn. The
+  // want is dropped when the port runs out of picks, so an idle port never
+  // holds back the other one.
   logic pick_inside_map;
   logic token_take;
   logic token_release;
+  logic map_read_done;
+
+  assign map_read_done = token_hold && fetch_on && fetch_map && fetch_index == fetch_words
+                      && inflight == '0 && !map_rd_valid && next_state != NEXT_OPEN && next_state != NEXT_LENGTH;
 
   assign pick_inside_map = context_mode[pick_channel] == FRAME_MAP;
   assign token_take = (step && state == ST_IDLE && pick_valid && pick_inside_map && token_free)
                    || (step && state == ST_PLAN && frame_mode == FRAME_MAP && token_free)
                    || (step && want_map && token_free);
   assign token_release = step && ((state == ST_DRAIN && inflight == '0)
-                                  || (body_done && frame_mode == FRAME_MAP));
+                                  || (body_done && frame_mode == FRAME_MAP) || map_read_done);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -841,7 +880,7 @@ module dsf_frame_thread
       end
       if (token_take) begin
         token_want <= 1'b0;
-      end else if (step && (map_wait || (defer && deferred_before))) begin
+      end else if (step && (map_wait || sync_wait)) begin
         token_want <= 1'b1;
       end else if (step && plan_settled && !skip_map) begin
         token_want <= 1'b0;
@@ -853,22 +892,29 @@ module dsf_frame_thread
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      deferred_before <= 1'b0;
-    end else if (token_take) begin
-      deferred_before <= 1'b0;
-    end else if (step && defer) begin
-      deferred_before <= 1'b1;
+      token_wait <= 1'b0;
+    end else if (step) begin
+      token_wait <= sync_wait || map_wait;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      skip_map <= 1'b0;
-    end else if (step) begin
-      if (state == ST_LOAD) begin
-        skip_map <= 1'b0;
-      end else if (defer) begin
-        skip_map <= 1'b1;
+  // OWED MAP TURNS
+  // A channel whose MAP was deferred for the token is owed a MAP turn. While
+  // the scheduler could pick an owed channel, the other thread opens no new
+  // MAP unless this one held the token last, so a deferral is paid back to
+  // the port even when the two ports' slots line up. The owed channel keeps
+  // its place in the round robin, because picking it out of turn starved the
+  // data of the other channels.
+  for (genvar c = 0; c < 8; c++) begin : g_owed
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        map_owed[c] <= 1'b0;
+      end else if (!map_pending[c]) begin
+        map_owed[c] <= 1'b0;
+      end else if (step && channel == 3'(c) && defer) begin
+        map_owed[c] <= 1'b1;
+      end else if (step && channel == 3'(c) && want_map) begin
+        map_owed[c] <= 1'b0;
       end
     end
   end
@@ -885,6 +931,7 @@ module dsf_frame_thread
       state <= ST_IDLE;
       channel <= '0;
       pusi <= 1'b0;
+      header_owed <= 1'b0;
       sync_packet <= 1'b0;
       poisoned <= 1'b0;
       words_sent <= '0;
@@ -904,6 +951,7 @@ module dsf_frame_thread
           end
         end
         ST_LOAD: begin
+          header_owed <= 1'b0;
           sync_packet <= !load_open && sync_due[channel];
           if (!load_open && sync_due[channel]) begin
             frame_end <= SYNC_END;
@@ -925,6 +973,7 @@ module dsf_frame_thread
             pointer_value <= 8'd0;
           end else if (plan_settled) begin
             pusi <= sync_packet || next_go;
+            header_owed <= next_go && !sync_packet;
             state <= ST_RUN;
             if (sync_packet) begin
               segment <= SEG_SYNC;
@@ -964,6 +1013,7 @@ module dsf_frame_thread
               SEG_HEADER: begin
                 header_pos <= header_pos + take;
                 if (header_done) begin
+                  header_owed <= 1'b0;
                   header_pos <= '0;
                   frame_end <= frame_end + next_total;
                   segment <= SEG_BODY;
@@ -1003,6 +1053,75 @@ module dsf_frame_thread
       endcase
       if (state != ST_IDLE && port_in_reset && words_sent == '0) begin
         poisoned <= 1'b1;
+      end
+    end
+  end
+
+  // MAP ALLOWANCE
+  // Each packet of a channel adds an eighth of a payload in MAP bytes, up to
+  // half a payload, and each MAP started outside a SYNC packet spends its
+  // whole frame, one step after its header. The debt is floored, so a long
+  // MAP delays the next one by at most 12 packets of the channel.
+  localparam logic signed [8:0] MAP_SHARE = 9'(PACKET_WORDS * 8 / 8);
+  localparam logic signed [8:0] MAP_DEPTH = 9'(PACKET_WORDS * 8 / 2);
+  localparam logic signed [12:0] DEBT_FLOOR = -13'sd256;
+
+  logic signed [8:0]  allowance [8];
+  logic signed [8:0]  allowance_load;
+  logic signed [12:0] allowance_spent;
+  logic               spend;
+  logic               data_waits;
+
+  assign allowance_load = allowance[channel] > MAP_DEPTH - MAP_SHARE ? MAP_DEPTH : allowance[channel] + MAP_SHARE;
+  assign allowance_spent = 13'(allowance[channel]) - $signed({1'b0, next_total});
+  assign data_waits = desc_avail[channel] || held_here;
+
+  for (genvar c = 0; c < 8; c++) begin : g_allowance
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        allowance[c] <= MAP_DEPTH;
+      end else if (step && channel == 3'(c)) begin
+        if (state == ST_LOAD) begin
+          allowance[c] <= allowance_load;
+        end else if (spend) begin
+          allowance[c] <= allowance_spent < DEBT_FLOOR ? 9'(DEBT_FLOOR) : allowance_spent[8:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      spend <= 1'b0;
+    end else if (header_done && next_map && !sync_packet) begin
+      spend <= 1'b1;
+    end else if (step) begin
+      spend <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      map_started <= 1'b0;
+      data_packet <= 1'b0;
+    end else if (step) begin
+      if (state == ST_LOAD) begin
+        map_started <= 1'b0;
+        data_packet <= data_waits && allowance_load <= 9'sd0 && !(!load_open && sync_due[channel]);
+      end else if (header_done && next_map) begin
+        map_started <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      skip_map <= 1'b0;
+    end else if (step) begin
+      if (state == ST_LOAD) begin
+        skip_map <= 1'b0;
+      end else if (defer) begin
+        skip_map <= 1'b1;
       end
     end
   end
@@ -1098,9 +1217,12 @@ module dsf_frame_thread
   assign crc_data = body_head;
 
   // CONTEXTS
-  logic save;
+  logic       save;
+  logic [1:0] save_mode;
 
+  // A MAP cut in the step of the save is stored closed, so it never resumes.
   assign save = step && state == ST_DRAIN && inflight == '0 && !map_rd_valid && next_state == NEXT_NONE;
+  assign save_mode = cut_map ? FRAME_NONE : frame_mode;
 
   for (genvar c = 0; c < 8; c++) begin : g_context
     logic        write;
@@ -1116,7 +1238,7 @@ module dsf_frame_thread
       if (!rst_core_n) begin
         context_mode[c] <= FRAME_NONE;
       end else if (write) begin
-        context_mode[c] <= frame_mode;
+        context_mode[c] <= save_mode;
       end else if (stored_ack[c] && context_mode[c] == FRAME_MAP) begin
         context_mode[c] <= FRAME_NONE;
       end

@@ -19,6 +19,8 @@ module dsf_port_sched
   input  logic [PORT_CHANNELS-1:0]                 data_pending,
   input  logic [PORT_CHANNELS-1:0]                 chan_enable,
   input  logic [PORT_CHANNELS-1:0]                 map_open,       // channel is inside a MAP
+  input  logic [PORT_CHANNELS-1:0]                 map_owed,       // MAP deferred for the token
+  output logic                                     owed_ready,     // an owed channel can be picked
   input  logic                                     map_start_ok,   // thread may open a new MAP
   input  logic                                     map_resume_ok,  // thread may continue a MAP
 
@@ -74,6 +76,7 @@ module dsf_port_sched
   // a MAP to send comes last.
   logic [PORT_CHANNELS-1:0] eligible;
   logic [PORT_CHANNELS-1:0] class_sync;
+  logic [PORT_CHANNELS-1:0] class_owed;
   logic [PORT_CHANNELS-1:0] class_map;
   logic [PORT_CHANNELS-1:0] class_data;
   logic [PORT_CHANNELS-1:0] class_rest;
@@ -86,6 +89,7 @@ module dsf_port_sched
   end
 
   assign class_sync = eligible & sync_due;
+  assign class_owed = eligible & map_owed & map_pending;
   assign class_map = eligible & (map_start_ok ? map_pending : map_open);
   assign class_data = eligible & data_pending;
   assign class_rest = eligible & map_pending;
@@ -135,6 +139,14 @@ module dsf_port_sched
       if (picked) begin
         last <= pick_channel;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      owed_ready <= 1'b0;
+    end else begin
+      owed_ready <= class_owed != '0;
     end
   end
 
