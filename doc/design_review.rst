@@ -245,28 +245,23 @@ The requirements rule in each case below, and the specification follows them.
 Test status
 ===========
 
-The bench runs at commit 1716973 (RTL of ad9394e), seeds 1 to 5. design.json runs
-seed 1. The scan-mode bench (outputs move only on rising ``scan_clk``) passes.
+The bench of commit ca21f2f runs on the RTL of commit e743032 (the frame engine's
+MAP allowance and owed turns), seeds 1 to 10. design.json runs seed 1, and every
+run passes there. The scan-mode bench (outputs move only on rising ``scan_clk``)
+passes.
 
 =================  ==========  =====================================================
 run                result      covers
 =================  ==========  =====================================================
-``workload``       5 of 5      R1 (saturated), throughput, C4 load
-``registers``      5 of 5      register map, counters, AXI ordering
-``errors``         5 of 5      R4, hold-off and drop, reserved bits, credit saturation
-``maps``           4 of 5      R5, R11, bad MAP headers. Seed 2 stops on the splice's
-                               word-request assertion: a MAP cut by ``rst_half_n``
-                               in the step of its channel's context save is saved
-                               as still open and resumes on the next packet
-``review_stamps``  5 of 5      C4, C5, C6, R1 (saturated and idle)
-``review``         3 of 5      C1 and C2 pass in every seed. Seeds 1 and 5 fail in
-                               the C3 case with the MAP source running: a channel
-                               sends no data for 12,032 cycles while MAPs keep
-                               arriving, so C3 and R10 stand as misses
-``resets``         3 of 5      R2, R3. Seeds 1 and 3 fail after ``rst_core_n``: the
-                               MAPs of channel 11 are not all sent within the limit
-                               derived from the queued MAPs, because the MAP turn
-                               is kept per engine thread and not per channel
+``workload``       10 of 10    R1 (saturated), throughput, C4 load
+``registers``      10 of 10    register map, counters, AXI ordering
+``errors``         10 of 10    R4, hold-off and drop, reserved bits, credit saturation
+``maps``           10 of 10    R5, R11, bad MAP headers, MAPs cut by ``rst_half_n``
+``review_stamps``  10 of 10    C4, C5, C6, R1 (saturated and idle)
+``review``         9 of 10     C1, C2 and C3. Seed 6 fails in the C3 case: channel 7
+                               is not picked for 26 packet slots of its port while
+                               channels with MAPs and saved credits go first
+``resets``         10 of 10    R2, R3, MAPs of every channel within the derived limit
 =================  ==========  =====================================================
 
 The limits of the MAP and data checks in ``resets`` and ``review`` are derived in
@@ -274,16 +269,32 @@ the bench from the load that each run offers and from the packet rules. The
 ``resets`` run offers MAPs about five times faster than the rules can send them,
 so a fixed limit measured the offered load rather than the design.
 
-Two failures of the first test status were closed. A MAP cancelled by
-``rst_half_n`` in the step in which the open frame ended left its length in the
-next data header (the 129-byte frame of ``review`` seed 1, fixed in the frame
-thread). A newer MAP ahead of an older one after ``rst_half_n`` was the bench
-matching a resent MAP to its copy from before the reset.
+The miss of ``review`` seed 6 is a weakness of the port scheduler: one round-robin
+pointer serves the SYNC, MAP and data classes, and the MAP class goes first, so
+after a run of MAP picks the data turn restarts near the MAP channels. The
+specification promises a round robin inside each class, not a bound on a data
+channel's wait while MAPs keep arriving on other channels. A separate data pointer
+and a data turn after each MAP pick were tried. Both broke other seeds of ``maps``,
+``resets`` or ``review``, so the shared pointer stays, and the miss is listed.
+
+Earlier failures that are closed:
+
+- A MAP cancelled by ``rst_half_n`` in the step in which the open frame ended left
+  its length in the next data header (``review`` seed 1).
+- The MAP turn was kept per engine thread, not per channel, so one channel's MAPs
+  could wait past the derived limit (``resets`` seeds 1 and 3). Each channel now has
+  a MAP allowance while data waits and an owed MAP turn after a deferral.
+- A channel's data stopped while MAPs kept arriving (``review`` seeds 1 and 5).
+- A MAP cut by ``rst_half_n`` in the step of its channel's context save was saved
+  as still open and resumed on the next packet (``maps`` seed 2, caught by the
+  splice's word-request assertion).
+- A SYNC packet waited for the MAP token, so one port took 51 clk_quarter cycles
+  for a packet (``workload`` seed 10).
+- Bench faults: a newer MAP matched to its copy from before ``rst_half_n``, a
+  packet cut at word 0 by ``rst_core_n`` read as a pointer field of 255, and a frame
+  start behind a MAP tail that an abort cut in the same packet.
 
 Coverage shows that the third entry of the packer's write queue (R10) is never
 loaded: a word is pushed at most every other cycle and the head waits at most
 one cycle for its bank, so two entries would serve. The entry stays in the RTL
 until the queue is resized, and is excluded from coverage with that reason.
-
-The two failing runs stay in the bench and are listed in signoff/pending. Their
-causes are in the MAP and data scheduling of the frame engine and are open.
