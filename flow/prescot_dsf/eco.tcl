@@ -122,7 +122,37 @@ if {$step eq "repair"} {
   read_spef $::flow_dir/5_route.slow.spef
   flow_read_sdc $sdc
   flow_report_timing 5_3_eco_before
+
+  # repair_design counts antenna diodes as fanout, and sign-off does not.
+  # Nets over the kit's limit of 8 only through their diodes are kept out of
+  # the repair. It split them into buf_1 trees with loads in another bank
+  # channel, and the router took those nets around the bank column at 3.6
+  # times their estimated length.
+  set diode_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set loads 0
+    set diodes 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      } elseif {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$loads <= 8 && $loads + $diodes > 8 && ![$net isDoNotTouch]} {
+      lappend diode_nets $net
+    }
+  }
+  puts "eco: [llength $diode_nets] nets over the fanout limit only through diodes"
+  foreach net $diode_nets {
+    $net setDoNotTouch 1
+  }
   repair_design -slew_margin 20 -cap_margin 20
+  foreach net $diode_nets {
+    $net setDoNotTouch 0
+  }
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.1
   unset_dont_touch [get_nets bank_wr_data*]
