@@ -104,9 +104,14 @@ $(PNR)/5_4_hold.odb: $(PNR)/5_3_eco.odb flow/prescot_dsf/eco.tcl
 	$(call run_stage,5_4_extract,ECO_STEP=extract_fast openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 	$(call run_stage,5_4_hold,ECO_STEP=hold openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 
-# ECO=0 takes the routed database to the final stage without the two rounds.
+# Hold in shift mode at the fast corner on the wires of both rounds
+$(PNR)/5_5_shift.odb: $(PNR)/5_4_hold.odb flow/prescot_dsf/eco.tcl constraints/shift.sdc
+	$(call run_stage,5_5_extract,ECO_STEP=extract_shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_5_shift,ECO_STEP=shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+
+# ECO=0 takes the routed database to the final stage without the three rounds.
 ECO ?= 1
-export FINAL_FROM := $(if $(filter 0,$(ECO)),5_route,5_4_hold)
+export FINAL_FROM := $(if $(filter 0,$(ECO)),5_route,5_5_shift)
 
 $(FINAL)/$(DESIGN).odb: $(PNR)/$(FINAL_FROM).odb flow/prescot_dsf/final.tcl
 	@mkdir -p $(FINAL)

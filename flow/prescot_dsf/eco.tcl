@@ -86,7 +86,7 @@ proc flow_eco_start {} {
 # wires (DRT-1010), so it runs in a session of its own. The kit's rules are
 # nominal, and sign-off times the slow corner with their capacitance times
 # 1.12 and the fast corner with 0.88, so the SPEF is scaled alike.
-set extraction {extract {5_route slow 1.12} extract_fast {5_3_eco fast 0.88}}
+set extraction {extract {5_route slow 1.12} extract_fast {5_3_eco fast 0.88} extract_shift {5_4_hold fast 0.88}}
 if {[dict exists $extraction $step]} {
   lassign [dict get $extraction $step] stage corner factor
   set corner_names $corner
@@ -183,6 +183,32 @@ if {$step eq "hold"} {
   check_placement
   flow_eco_reroute $pins_before 5_4_hold
   flow_save 5_4_hold
+  exit
+}
+
+# SHIFT MODE HOLD
+# In shift mode the AXI4-Lite inputs are timed against scan_clk at the
+# clk_core tree's mean arrival, while their registers sit on the clk_half
+# tree behind the scan clock delay cell, so hold there is only seen with the
+# shift constraints loaded. The round runs after the functional one, on its
+# wires.
+if {$step eq "shift"} {
+  set corner_names fast
+  set shift_sdc constraints/shift.sdc
+  flow_load 5_4_hold $shift_sdc
+  flow_set_rc
+  set pins_before [flow_eco_start]
+  estimate_parasitics -placement
+  read_spef $::flow_dir/5_4_hold.fast.spef
+  flow_read_sdc $shift_sdc
+  flow_report_timing 5_5_shift_before
+  set_dont_touch [get_nets bank_wr_data*]
+  repair_timing -hold -hold_margin 0.05
+  unset_dont_touch [get_nets bank_wr_data*]
+  detailed_placement
+  check_placement
+  flow_eco_reroute $pins_before 5_5_shift
+  flow_save 5_5_shift
   exit
 }
 
