@@ -213,8 +213,10 @@ ci: ci-model ci-function ci-own ci-place ci-early
 ci-model:
 	python3 model/test_dsf_model.py
 
+# Coverage counts from the RTL freeze on, and the mutants from the first
+# landing whose runs pass.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(OUT)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/function
 
 ci-own:
 	bash tests/run_divider_first_rise.sh

@@ -16,3 +16,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 11,ECO on extracted parasitics; timing/clocks/electrical sign-off (RTL 215368b),-1.255,-14.900,-0.052,0,0 (router),,,11-reset-trees-and-route.rst
 12,sign-off without ECO (clean clone; slow max RC; worst hold over modes and corners),-1.187,-49.780,-0.093,0,0,937584,49404,12-clean-signoff-routed.rst
 13,sign-off after both ECO rounds (clean clone; slow max RC; worst hold over modes and corners),-0.687,-6.090,-0.090,0,0,942661,49738,13-eco-signoff.rst
+14,full sign-off of the frame engine rework with calibrated wires (clean clone; slow max RC; worst hold over modes and corners),0.247,0.000,-0.020,0,0,975284,51464,14-frame-engine-release.rst
+15,full sign-off after the shift-mode hold round (stages to 5_4_hold from record 14),0.247,0.000,0.030,0,0,975528,51479,15-shift-hold-round.rst

@@ -989,6 +989,9 @@ module prescot_dsf_tb;
   int rx_cc_before [NUM_CHANNELS];
   int stuffing_packets;
   int trace_channel;
+  int stop_channel;
+  longint stop_from;
+  int stop_count;
   longint fwd_trace_from;
   longint rx_last_sop [NUM_CHANNELS];
   bit rx_packet_cut;
@@ -1129,6 +1132,10 @@ module prescot_dsf_tb;
   function automatic void parse_frames(int c, int position, logic pusi, bit must_start);
     while (position < PAYLOAD_BYTES) begin
       if (payload[position] == 8'hFF) begin
+        // stuffing where a data frame still fits while frames wait on the channel
+        if (c == stop_channel && pusi && position <= 160 && mandatory_data(c) >= 2 &&
+            packet_sop[rx_port] >= stop_from - 200 && packet_sop[rx_port] <= stop_from + 300)
+          stop_count++;
         // a packet completed with 0xFF after a clk_core reset may lose its planned frame start
         if (must_start && !rx_packet_cut)
           fail($sformatf("channel %0d: PUSI set but no frame starts at payload byte %0d", c, position));
@@ -2638,6 +2645,50 @@ module prescot_dsf_tb;
     wait_drained(20000, "after the aborts");
     wait_quiet(400, 10000);
     check_counters(1'b1);
+
+    // MAP ARRIVING DURING A PACKET
+    map_stop_case(3);
+    map_stop_case(12);
+  endtask
+
+  // A MAP that arrives while a packet of its channel is being built stops the
+  // channel's data frames in that packet, so the rest of it is stuffed and the next
+  // packet carries the MAP. Only the channel has work, so the token is free and the
+  // MAP allowance is never spent. The engine builds a packet ahead of the port, so a
+  // MAP sent after the sop may land behind the packet's last frame decision and then
+  // stuffs nothing. Of 16 MAPs sent within 16 cycles of a sop, at least one must
+  // show the stop.
+  task automatic map_stop_case(input int channel);
+    int port;
+    longint sop;
+    port = channel / 8;
+    feeder_channels = 16'(1 << channel);
+    feeder_min = 60;
+    feeder_max = 64;
+    feeder_backlog = 600;
+    feeder_on = 1'b1;
+    wait_cycles(2000);
+    stop_channel = channel;
+    stop_count = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      sop = packet_sop[port];
+      while (packet_sop[port] == sop || packet_channel[port] != channel % 8) @(posedge clk_core);
+      wait_cycles($urandom_range(16, 0));
+      stop_from = cycle;
+      map_gap_percent = 0;
+      map_force = 1'b1;
+      send_map(find_map(20, 24), 16'(1 << channel));
+      wait_map_idle(4000);
+      wait_cycles(1000);
+      if (mandatory_maps(channel) != 0) fail($sformatf("channel %0d: the MAP did not go out with data waiting", channel));
+    end
+    stop_channel = -1;
+    map_gap_percent = 20;
+    feeder_on = 1'b0;
+    $display("channel %0d: %0d packets stuffed for 16 MAPs that arrived during packets", channel, stop_count);
+    if (stop_count == 0)
+      fail($sformatf("channel %0d: data frames kept starting in every packet during which a MAP arrived", channel));
+    wait_drained(20000, "MAP arriving during a packet");
   endtask
 
   // RESETS
@@ -3067,6 +3118,9 @@ module prescot_dsf_tb;
     failed = 1'b0;
     debug = $test$plusargs("debug");
     if (!$value$plusargs("trace=%d", trace_channel)) trace_channel = -1;
+    stop_channel = -1;
+    stop_from = 0;
+    stop_count = 0;
     if (!$value$plusargs("fwdtrace=%d", fwd_trace_from)) fwd_trace_from = NEVER;
     cycle = 0;
     phase = 2'd0;
