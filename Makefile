@@ -109,9 +109,14 @@ $(PNR)/5_5_shift.odb: $(PNR)/5_4_hold.odb flow/prescot_dsf/eco.tcl constraints/s
 	$(call run_stage,5_5_extract,ECO_STEP=extract_shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 	$(call run_stage,5_5_shift,ECO_STEP=shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 
-# ECO=0 takes the routed database to the final stage without the three rounds.
+# Delay buffers ahead of the latest clk_core sinks, removed on the shift round's wires
+$(PNR)/5_6_clock.odb: $(PNR)/5_5_shift.odb flow/prescot_dsf/eco.tcl flow/lib/clock.tcl
+	$(call run_stage,5_6_extract,ECO_STEP=extract_clock openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_6_clock,ECO_STEP=clock openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+
+# ECO=0 takes the routed database to the final stage without the ECO rounds.
 ECO ?= 1
-export FINAL_FROM := $(if $(filter 0,$(ECO)),5_route,5_5_shift)
+export FINAL_FROM := $(if $(filter 0,$(ECO)),5_route,5_6_clock)
 
 $(FINAL)/$(DESIGN).odb: $(PNR)/$(FINAL_FROM).odb flow/prescot_dsf/final.tcl
 	@mkdir -p $(FINAL)

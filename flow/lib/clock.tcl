@@ -609,3 +609,87 @@ proc flow_net_pins {net} {
     list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
   }]]
 }
+
+# Delay buffers on the clock path of a sink pin, nearest the sink first
+proc flow_sink_delay_buffers {pin_name} {
+  set found {}
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+  while {$net ne "NULL"} {
+    set driver [flow_net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      lappend found $driver
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [sta::is_clock [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]]} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return $found
+}
+
+# The tree builder pads whole branches with delay buffers, and on the routed
+# banks 2 and 3 that put their macros and capture registers 0.5 ns behind the
+# median sink. The delay buffers ahead of the latest data sink are bypassed,
+# nearest the sink first, as long as none of the sinks below the buffer is
+# expected to land before the earliest data sink. The latest arrival then
+# only falls and the earliest stays, so the spread narrows until the latest
+# sink has no such buffer left.
+proc flow_trim_late_delays {clock corner} {
+  set removed {}
+  set first_spread ""
+  while {1} {
+    set sinks [dict get [flow_data_sinks $corner] $clock]
+    set earliest 1e9
+    set latest -1e9
+    foreach {pin arrival} $sinks {
+      set earliest [expr {min($earliest, $arrival)}]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin $pin
+      }
+    }
+    if {$first_spread eq ""} {
+      set first_spread [expr {$latest - $earliest}]
+    }
+    set chosen ""
+    foreach inst [flow_sink_delay_buffers $latest_pin] {
+      set name [$inst getName]
+      set input [dict get [flow_pin_arrivals [sta::find_pin $name/A] $corner] $clock]
+      set output [dict get [flow_pin_arrivals [sta::find_pin $name/X] $corner] $clock]
+      set branch [flow_tree_sinks [[$inst getFirstOutput] getNet]]
+      set low 1e9
+      foreach {pin arrival} $sinks {
+        if {[dict exists $branch $pin]} {
+          set low [expr {min($low, $arrival)}]
+        }
+      }
+      if {$low - ($output - $input) > $earliest} {
+        set chosen $inst
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    puts [format "clock trim: %s bypassed, %d sinks below, latest %s at %.3f ns, earliest %.3f ns" \
+      [$chosen getName] [dict size $branch] $latest_pin [expr {$latest * 1e9}] [expr {$earliest * 1e9}]]
+    lappend removed [$chosen getName]
+    set nets [list [[[flow_inst_input $chosen] getNet] getName] [[[$chosen getFirstOutput] getNet] getName]]
+    flow_bypass_buffer $chosen
+    foreach name $nets {
+      if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        est::estimate_parasitic_net [sta::find_net $name]
+      }
+    }
+  }
+  puts [format "clock trim: %s, %d delay buffers removed, spread %.3f ns, was %.3f ns" \
+    $clock [llength $removed] [expr {($latest - $earliest) * 1e9}] [expr {$first_spread * 1e9}]]
+  return $removed
+}

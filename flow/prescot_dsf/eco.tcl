@@ -86,7 +86,8 @@ proc flow_eco_start {} {
 # wires (DRT-1010), so it runs in a session of its own. The kit's rules are
 # nominal, and sign-off times the slow corner with their capacitance times
 # 1.12 and the fast corner with 0.88, so the SPEF is scaled alike.
-set extraction {extract {5_route slow 1.12} extract_fast {5_3_eco fast 0.88} extract_shift {5_4_hold fast 0.88}}
+set extraction {extract {5_route slow 1.12} extract_fast {5_3_eco fast 0.88} extract_shift {5_4_hold fast 0.88} \
+  extract_clock {5_5_shift slow 1.12}}
 if {[dict exists $extraction $step]} {
   lassign [dict get $extraction $step] stage corner factor
   set corner_names $corner
@@ -209,6 +210,37 @@ if {$step eq "shift"} {
   check_placement
   flow_eco_reroute $pins_before 5_5_shift
   flow_save 5_5_shift
+  exit
+}
+
+# CLK_CORE DELAY BUFFERS
+# The buffers are chosen on the slow corner's extracted wires, and the
+# repairs that follow see the new tree on an estimate that the SPEF goes
+# over, as in the first round. The SDC is read again after the edits,
+# because the port budgets count from the tree's mean arrival.
+if {$step eq "clock"} {
+  set corner_names slow
+  flow_load 5_5_shift $sdc
+  flow_set_rc
+  set pins_before [flow_eco_start]
+  estimate_parasitics -placement
+  read_spef $::flow_dir/5_5_shift.slow.spef
+  flow_read_sdc $sdc
+  flow_report_timing 5_6_clock_before
+  flow_trim_late_delays clk_core slow
+
+  estimate_parasitics -placement
+  read_spef $::flow_dir/5_5_shift.slow.spef
+  flow_read_sdc $sdc
+  flow_report_timing 5_6_clock_trimmed
+  set_dont_touch [get_nets bank_wr_data*]
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.1
+  unset_dont_touch [get_nets bank_wr_data*]
+  detailed_placement
+  check_placement
+  flow_eco_reroute $pins_before 5_6_clock
+  flow_save 5_6_clock
   exit
 }
 
