@@ -247,7 +247,8 @@ Test status
 
 The bench of commit ca21f2f runs on the RTL of commit e743032 (the frame engine's
 MAP allowance and owed turns), seeds 1 to 10. design.json runs seed 1, and every
-run passes there. The scan-mode bench (outputs move only on rising ``scan_clk``)
+run passes there. The bench of commit 546da79 adds one case to ``maps`` (below) and
+passes all seven runs at seeds 1 to 5; seeds 6 to 10 were not rerun with it. The scan-mode bench (outputs move only on rising ``scan_clk``)
 passes.
 
 =================  ==========  =====================================================
@@ -293,6 +294,38 @@ Earlier failures that are closed:
 - Bench faults: a newer MAP matched to its copy from before ``rst_half_n``, a
   packet cut at word 0 by ``rst_core_n`` read as a pointer field of 255, and a frame
   start behind a MAP tail that an abort cut in the same packet.
+
+A case in ``maps`` sends a MAP within 16 cycles of a packet start of its channel,
+16 times on each of channels 3 and 12, and requires at least one of those packets
+to stop its data frames (seeds 1 to 5 stop 2 to 6). The engine builds a packet
+ahead of the port, so a MAP can land after the packet's last frame decision, and
+about one seed in a hundred may find no stopped packet on a correct design. While
+this case was written, it once ran ahead of the ``rst_half_n`` abort section and so
+shifted that section's random sequence, and ``maps`` seed 5 then stalled: channel 5
+sent no packet for 80,000 cycles after the 12 aborts, with 3 credits out. The case
+now runs last, that sequence is unchanged and passes, and the stall is listed as a
+weakness of the frame engine that no run of the list reproduces.
+
+The ``resets`` run passes on the RTL under Verilator and fails on the RTL as Yosys
+reads it and on both netlists, which sign-off proves equal to that reading: one MAP
+of channel 15 is still waiting at the derived limit after ``rst_core_n``. Two causes
+were traced in the failing window. The frame engine gives the MAP token to a
+thread that holds a SYNC packet for it without checking the other thread's owed
+MAP turn, so channel 15's MAP was deferred three times, against the owed-turn rule
+of the MAP stream. And the divider registers are written with blocking assignments:
+under Verilator the clk_half and clk_quarter registers sample clk_core data from
+before the edge, as the balanced trees do in silicon, while the Yosys reading and
+the zero-delay netlists sample it after the edge, so the two ports' packet slots
+line up one clk_core cycle apart and the run passes in one alignment only. Both
+call for an RTL change, and the mutants cannot be drawn on the project's run list
+until then. In a scratch copy that runs ``resets`` at seed
+2, 28 of 30 mutants and 16 of 20 control mutants are caught. Of the survivors, two
+have no effect at the pins (a bank port's request enable without its reset, whose
+extra read nothing captures, and the MAP read channel loaded in every cycle, which
+the splice reads only with a valid), one is never reached (a descriptor pop refused
+in the last step before stuffing), and two change only timing that the
+specification does not bound (the MAP token held to the end of the MAP body, the
+next frame's HCS two cycles late).
 
 Coverage shows that the third entry of the packer's write queue (R10) is never
 loaded: a word is pushed at most every other cycle and the head waits at most

@@ -17,8 +17,13 @@ nets with no router violation and no antenna violation.
 The run is ``make signoff THREADS=6`` on a clean clone of commit a83ade3.
 Synthesis through the fast hold round were taken from record 14's build,
 whose scripts and RTL a83ade3 does not change (``make -o`` on 5_4_hold.odb),
-so make ran the new round, the final stage, the GDS, sign-off (39 minutes)
-and the own checks.
+so make ran the new round, the final stage, the GDS and sign-off (39
+minutes). The own checks that make signoff then starts run in a make of their
+own, which does not inherit ``-o`` and began to rebuild from synthesis in the
+fresh clone. It was stopped in detailed routing, before it reached the final
+stage, and the own checks were run by their recipes' commands on the final
+database that sign-off had judged. The divider and stamp checks read only the
+RTL, which record 14 already checked.
 
 ::
 
@@ -36,6 +41,17 @@ and the own checks.
           fails, removed after this run
     figures: setup_slack_ns=0.247 hold_slack_ns=0.030 synth_cells=42614
              placed_cells=51479 cell_area_um2=975528 power_mw=38.06
+
+The own checks on the same database::
+
+    check-clocks           slow func: insertion 2.723 ns (3.0), skew in clk_core
+                           0.742 ns FAIL, crossings within 0.465 ns, 0.033 ns at the
+                           lockup latch; slow shift: scan_clk skew 0.742 ns FAIL;
+                           typical and fast pass in both modes
+    check-scan             pass, 8 chains shifted on the final netlist
+    check-fourstate        18 passed, 0 failed (final netlist)
+    check-final-floorplan  pass, 8 chains traced, 7,543 of 7,543 scan flops
+    check-tm2              pass
 
 With the pending rows brought up to date, what fails is the clock-pin slew
 at typical (3 pins, 3.9 ps over), the resets run on both netlists, and so the
