@@ -31,8 +31,9 @@ command with `--record` (so runs/signoff.csv follows the latest full run) and
 the own scripts: clock insertion, skew and crossings at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation, the
 divided clocks' first rise, the stamp-to-pin latency, the floorplan, pin,
-layer and scan check of the final database, and the TopMetal2 check. It takes
-about 100 minutes on 8 threads (record 14). `make views` writes the hand-off
+layer and scan check of the final database, and the TopMetal2 check. It took
+about 100 minutes on 8 threads with the first two rounds (record 14); the
+other two added about 8 minutes in records 15 and 16. `make views` writes the hand-off
 views (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC of
 both modes). The block is one level, so flat timing across levels does not
 apply.
@@ -50,9 +51,9 @@ on a clean clone of commit 645d738, whose build was carried over from
 records 14 and 15 and completed with the fourth ECO round and the final stage
 by the committed scripts. Record 14 is a clean-clone `make signoff` of
 16ff309 through the second round, and record 15 adds the shift-mode hold
-round. The RTL is that of e743032 in all three. Bench figures are from the
-same runs; the bench of the commit that carries this README adds one MAP case
-to the `maps` run and passes all seven runs at seeds 1 to 5.
+round. The RTL is that of e743032 in all three. Bench figures are from record
+16, whose bench adds one MAP case to the `maps` run. No single clean-checkout
+`make signoff` has yet run all four rounds end to end.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -119,4 +120,7 @@ Open (each miss stands in signoff/pending with its figure):
   `maps` seed 5; both are listed in the review table.
 - Clock-pin slew at typical is 153.9 ps at three registers of one MAP-buffer
   leaf net (150 allowed).
+- Record 16 was assembled from three runs of the committed scripts (see
+  records 14 to 16). A clean-checkout `make signoff` of this commit is the
+  next run to make.
 - The design is not signed off.
