@@ -100,6 +100,26 @@ module = "dsf_ingress"
 text = ["always_ff @(posedge queue_clk[i])"]
 reason = "the write queue never holds a third word: a word is pushed at most every other clk_core cycle (each push toggles the half flag, and a new frame's first push waits for its admission verdict), while the head waits at most one cycle for its bank parity, so the tail entry is never loaded"
 
+[[coverage.exclude]]
+module = "dsf_frame_thread"
+text = ["if (desc_valid) begin"]
+reason = "a pop is accepted only in a cycle without a commit, so the descriptor macro reads it at once and desc_valid arrives two cycles after the accept, in the thread's next step. The thread never waits in NEXT_DESC"
+
+[[coverage.exclude]]
+module = "dsf_frame_thread"
+text = ["if (open_issue) begin"]
+reason = "a MAP is chosen only when the thread has no MAP read outstanding (a packet that continues a MAP opens none, and a cut clears the read), and no abort is raised for a channel before its open is accepted, so the open always issues in the step after the choice"
+
+[[coverage.exclude]]
+module = "dsf_mgmt_splice"
+text = ["end else if (!channel_open[channel]) begin"]
+reason = "a thread reads MAP words only between the acceptance of its open and its map_done, and a read still pending at a cut is dropped while the abort is raised, so no word read arrives for a closed channel (the first design rule of the module asserts this)"
+
+[[coverage.exclude]]
+module = "dsf_mgmt_splice"
+text = ["end else if (!coming && other_owns) begin"]
+reason = "the two threads never have MAP word reads outstanding together, because a thread reads words only while it holds the MAP read token and gives the token back only once every read has landed, or after a cut whose pending read the abort drops"
+
 # Scan-mode clocking
 [[extra_bench]]
 top = "scan_mode_tb"

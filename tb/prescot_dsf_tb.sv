@@ -2649,6 +2649,19 @@ module prescot_dsf_tb;
     // MAP ARRIVING DURING A PACKET
     map_stop_case(3);
     map_stop_case(12);
+
+    // MAPS ABORTED BY rst_half_n AROUND THEIR OPEN
+    map_cancel_case(5, 1'b0);
+    map_cancel_case(13, 1'b0);
+    map_cancel_case(6, 1'b1);
+    stalled_map_case(5);
+    stalled_map_case(14);
+    send_map(find_map(20, 100), 16'hFFFF);
+    for (int c = 0; c < NUM_CHANNELS; c++) send_frame(find_frame(60, 300), c, 1'b1);
+    wait_drained(20000, "after the MAP aborts");
+
+    // ADMISSION BESIDE A RELEASE
+    admit_release_case(9);
   endtask
 
   // A MAP that arrives while a packet of its channel is being built stops the
@@ -2689,6 +2702,125 @@ module prescot_dsf_tb;
     if (stop_count == 0)
       fail($sformatf("channel %0d: data frames kept starting in every packet during which a MAP arrived", channel));
     wait_drained(20000, "MAP arriving during a packet");
+  endtask
+
+  // A channel with no credit and no work, so that its next pick follows a credit
+  // pulse by a fixed delay. The credits it still holds are spent on one data frame
+  // that ends in the last packet they allow.
+  function automatic int find_frame_total(int minimum, int maximum);
+    for (int pool = 0; pool < frame_pool_count; pool++)
+      if (frame_total[pool] >= minimum && frame_total[pool] <= maximum) return pool;
+    fail($sformatf("bench: no pool frame of %0d to %0d bytes in all", minimum, maximum));
+    return 0;
+  endfunction
+
+  task automatic spend_credits(input int channel);
+    int credits;
+    int waited;
+    mod_hold[channel] = 1'b1;
+    while (mod_free[channel] != 0) @(posedge clk_core);
+    wait_cycles(64);
+    credits = mod_given[channel] - mod_received[channel];
+    if (credits > 0)
+      send_frame(find_frame_total(PAYLOAD_BYTES * (credits - 1), PAYLOAD_BYTES * credits - 1), channel, 1'b1);
+    waited = 0;
+    while (mod_received[channel] != mod_given[channel] || mandatory_data(channel) != 0 || rx_state[channel] != 0) begin
+      wait_cycles(16);
+      waited += 16;
+      if (waited > 8000) fail($sformatf("channel %0d kept %0d credits", channel, mod_given[channel] - mod_received[channel]));
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_credit_pulse(input int channel);
+    do @(posedge clk_core); while (!(channel < 8 ? ts0_credit[channel % 8] : ts1_credit[channel % 8]));
+  endtask
+
+  // The slots that the cases below held back return to the modulator, which then
+  // advertises its usual count again.
+  function automatic void release_slots(int channel, int slots);
+    mod_release[channel].delete();
+    mod_slots[channel] = slots;
+    mod_free[channel] = max_int(0, slots - (mod_given[channel] - mod_received[channel]));
+    mod_hold[channel] = 1'b0;
+  endfunction
+
+  // An abort lands at every offset from the credit pulse that lets a channel with
+  // only a short MAP to send be picked: before the pick, between the pick and the
+  // open, while the open is read and after the header has begun. The abort comes
+  // from rst_half_n, or from disabling the channel, which does not hold the open.
+  // A MAP opened but not started vanishes and its packet is stuffed, one whose
+  // header has begun is cut after it, and the receiver judges every packet.
+  task automatic map_cancel_case(input int channel, input bit by_disable);
+    int slots;
+    int stuffed;
+    slots = mod_slots[channel];
+    stuffed = stuffing_packets;
+    for (int offset = 0; offset < 40; offset++) begin
+      spend_credits(channel);
+      send_map(find_map(20, 40), 16'(1 << channel));
+      wait_map_idle(4000);
+      wait_cycles(100);
+      mod_free[channel]++;
+      wait_credit_pulse(channel);
+      wait_cycles(offset);
+      if (by_disable) begin
+        make_optional(channel, 0, 1 << 20);
+        map_cut_until = NEVER;
+        reg_write(REG_CHAN_ENABLE, {16'h0, 16'hFFFF & ~16'(1 << channel)});
+        reg_write(REG_CHAN_ENABLE, 32'h0000_FFFF);
+        map_cut_until = cycle + 1000;
+      end else begin
+        pulse_domain_reset(1, RST_HALF_CYCLES, $urandom_range(3, 0));
+        resume_config();
+      end
+      wait_cycles(300);
+    end
+    $display("channel %0d: %0d packets of stuffing only for 40 MAPs aborted around their open", channel,
+             stuffing_packets - stuffed);
+    release_slots(channel, slots);
+  endtask
+
+  // A MAP stalled between two packets of its channel (no credit) is aborted by
+  // rst_half_n from the thread's saved context. It must never resume, so the
+  // channel's next packet starts a new frame and the receiver drops the cut MAP.
+  task automatic stalled_map_case(input int channel);
+    int slots;
+    int cuts_before;
+    int packets;
+    slots = mod_slots[channel];
+    spend_credits(channel);
+    send_map(find_map(180, 260), 16'(1 << channel));
+    wait_map_idle(4000);
+    wait_cycles(100);
+    packets = mod_received[channel];
+    mod_free[channel]++;
+    wait_packets(channel, packets + 1, 4000, "stalled MAP");
+    wait_cycles(200);
+    if (rx_state[channel] == 0 || rx_kind[channel] != KIND_MAP) fail("bench: the MAP is not open");
+    cuts_before = rx_map_cut;
+    pulse_domain_reset(1, RST_HALF_CYCLES, $urandom_range(3, 0));
+    resume_config();
+    wait_cycles(300);
+    send_frame(find_frame(60, 100), channel, 1'b1);
+    wait_fwd_idle(2000);
+    mod_free[channel]++;
+    wait_packets(channel, packets + 2, 4000, "stalled MAP");
+    wait_cycles(300);
+    if (rx_map_cut != cuts_before + 1)
+      fail($sformatf("channel %0d resumed a MAP aborted by rst_half_n while it had no credit", channel));
+    release_slots(channel, slots);
+  endtask
+
+  // Short frames reach one channel at random intervals a little longer than its
+  // packets take to send them, so a frame is now and then admitted in the cycle in
+  // which the engine returns the words of an older frame of the same channel.
+  task automatic admit_release_case(input int channel);
+    for (int i = 0; i < 300; i++) begin
+      send_frame(find_frame(60, 80), channel, 1'b1);
+      wait_cycles($urandom_range(100, 60));
+    end
+    wait_drained(20000, "frames admitted while older ones are released");
   endtask
 
   // RESETS
