@@ -217,6 +217,148 @@ proc flow_buffer_branch_sinks {buffer_cell} {
   }
 }
 
+# The tree builder groups sinks by distance alone, so a leaf can hold
+# registers on both sides of an SRAM. The SRAMs block Metal1 to Metal4 and
+# Metal5 runs east-west, so the router takes such a leaf around the macro (a
+# MAP buffer leaf: 934 um of wire for 256 um of sink spread, 154 ps of clock
+# slew at the typical corner). The registers north or south of a macro from
+# their leaf buffer move to another leaf of the same branch on their side,
+# or else to a copy of their buffer placed beside them, and a buffer whose
+# registers all lie across is moved to them. The long wire then feeds a
+# buffer input, and the registers keep about the same arrival.
+proc flow_macro_walls {} {
+  set walls {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend walls [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $walls
+}
+
+# Macro and side of a point when a macro lies between it and the driver and
+# spans both in x, so that no north-south wire joins them
+proc flow_wall_side {from_x from_y to_x to_y walls} {
+  foreach wall $walls {
+    lassign $wall name x_min y_min x_max y_max
+    if {$x_min <= min($from_x, $to_x) && $x_max >= max($from_x, $to_x)
+        && $y_min > min($from_y, $to_y) && $y_max < max($from_y, $to_y)} {
+      return [list $name [expr {$to_y > $from_y ? "north" : "south"}]]
+    }
+  }
+  return {}
+}
+
+proc flow_iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A leaf buffer on the same branch net and the same side as a group of
+# registers, with room for them under the fanout limit of 8, nearest first
+proc flow_sibling_leaf {driver x y count walls} {
+  set best ""
+  set best_distance ""
+  foreach iterm [[[flow_inst_input $driver] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $driver || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    set loads [llength [lsearch -all [lmap load [$output getITerms] { $load isInputSignal }] 1]]
+    lassign [$inst getLocation] sibling_x sibling_y
+    if {$loads + $count > 8 || [llength [flow_wall_side $sibling_x $sibling_y $x $y $walls]]} {
+      continue
+    }
+    set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Buffers whose registers all lie across go first, so that the registers
+# split from a leaf find them on their side.
+proc flow_buffer_sinks_across_macros {} {
+  set block [ord::get_db_block]
+  set walls [flow_macro_walls]
+  set dividers [lmap cell [flow_divider_registers] { [sta::sta_to_db_inst $cell] getName }]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [flow_net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [flow_iterm_center [$driver getFirstOutput]] driver_x driver_y
+    set loads 0
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL" || [$inst getName] in $dividers} {
+        continue
+      }
+      set side [flow_wall_side $driver_x $driver_y {*}[flow_iterm_center $iterm] $walls]
+      if {[llength $side]} {
+        dict lappend groups $side $iterm
+      }
+    }
+    dict for {side iterms} $groups {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set x [expr {$x / [llength $iterms]}]
+      set y [expr {$y / [llength $iterms]}]
+      if {[llength $iterms] == $loads && [$driver getPlacementStatus] eq "PLACED"} {
+        $driver setLocation $x $y
+        puts "clock across macro: [$driver getName] moved to its [llength $iterms] registers [lindex $side 1] of [lindex $side 0]"
+      } else {
+        lappend splits [list $net $driver $loads $side $iterms $x $y]
+      }
+    }
+  }
+
+  set index 0
+  foreach split $splits {
+    lassign $split net driver loads side iterms x y
+    set sibling [flow_sibling_leaf $driver $x $y [llength $iterms] $walls]
+    if {$sibling ne ""} {
+      set target_net [[$sibling getFirstOutput] getNet]
+      set target [$sibling getName]
+    } else {
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_across_$index]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set target_net [odb::dbNet_create $block [$net getName]_across_$index]
+      $target_net setSigType CLOCK
+      [$copy findITerm A] connect [[flow_inst_input $driver] getNet]
+      [$copy findITerm X] connect $target_net
+      set target [$copy getName]
+      incr index
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $target_net
+    }
+    puts "clock across macro: [llength $iterms] of $loads registers on [$net getName] [lindex $side 1] of [lindex $side 0] moved to $target"
+  }
+  global_connect
+}
+
 proc flow_net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

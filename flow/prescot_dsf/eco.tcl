@@ -229,6 +229,10 @@ if {$step eq "clock"} {
   flow_report_timing 5_6_clock_before
   flow_trim_late_delays clk_core slow
 
+  # Leaves split by an SRAM
+  flow_buffer_sinks_across_macros
+  detailed_placement
+
   estimate_parasitics -placement
   read_spef $::flow_dir/5_5_shift.slow.spef
   flow_read_sdc $sdc
