@@ -19,3 +19,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 14,full sign-off of the frame engine rework with calibrated wires (clean clone; slow max RC; worst hold over modes and corners),0.247,0.000,-0.020,0,0,975284,51464,14-frame-engine-release.rst
 15,full sign-off after the shift-mode hold round (stages to 5_4_hold from record 14),0.247,0.000,0.030,0,0,975528,51479,15-shift-hold-round.rst
 16,full sign-off after the clk_core delay-buffer trim (stages to 5_5_shift from records 14 and 15),0.314,0.000,0.039,0,0,974959,51468,16-clock-delay-trim.rst
+17,clean-checkout make signoff of 0a68c5a (all four ECO rounds; figures equal record 16's),0.314,0.000,0.039,0,0,974959,51468,17-clean-release.rst
