@@ -28,7 +28,7 @@ the flow repeats exactly at 8 threads and the stages carried over in records
 
 The own checks all passed through make: clocks at every corner and mode
 (slow func insertion 2.335 ns, clk_core skew 0.351 ns, slow shift scan_clk
-skew 0.548 ns), scan shift (8 chains, 943 flops each but chain 4 with 942),
+skew 0.548 ns), scan shift (8 chains of 943 flops, chain 4 of 942),
 four-state 18 of 18, divider first rise 696 checks in Icarus and Verilator,
 stamp to pin, final floorplan with all chains traced, TopMetal2 and TM2.bR.
 
