@@ -245,11 +245,15 @@ The requirements rule in each case below, and the specification follows them.
 Test status
 ===========
 
-The bench of commit ca21f2f runs on the RTL of commit e743032 (the frame engine's
-MAP allowance and owed turns), seeds 1 to 10. design.json runs seed 1, and every
-run passes there. The bench of commit 546da79 adds one case to ``maps`` (below) and
-passes all seven runs at seeds 1 to 5; seeds 6 to 10 were not rerun with it. The scan-mode bench (outputs move only on rising ``scan_clk``)
-passes.
+The bench runs on the RTL of commit e743032 (the frame engine's MAP allowance and
+owed turns), seeds 1 to 10 under Verilator. design.json runs seed 1, and every run
+passes there. The table is for the bench of this commit, which adds four cases to
+the end of ``maps``: a MAP abort swept over 40 offsets from the credit pulse that
+picks a channel with only a short MAP, ``rst_half_n`` on a two-packet MAP that waits
+without credit (it must never resume), 300 short frames admitted beside releases
+of their channel, and one more frame for every channel before the drain after the
+``rst_half_n`` aborts. The scan-mode bench (outputs move only on rising
+``scan_clk``) passes.
 
 =================  ==========  =====================================================
 run                result      covers
@@ -276,7 +280,10 @@ after a run of MAP picks the data turn restarts near the MAP channels. The
 specification promises a round robin inside each class, not a bound on a data
 channel's wait while MAPs keep arriving on other channels. A separate data pointer
 and a data turn after each MAP pick were tried. Both broke other seeds of ``maps``,
-``resets`` or ``review``, so the shared pointer stays, and the miss is listed.
+``resets`` or ``review``. A data pointer moved only by data picks was tried again
+on the current engine: it passes ``review`` seed 6, but ``maps`` seed 8 under
+Verilator and seed 1 on the Yosys reading then hold ``map_ready`` low with eight MAPs
+waiting for channel 0. The shared pointer stays, and the miss is listed.
 
 Earlier failures that are closed:
 
@@ -295,30 +302,45 @@ Earlier failures that are closed:
   packet cut at word 0 by ``rst_core_n`` read as a pointer field of 255, and a frame
   start behind a MAP tail that an abort cut in the same packet.
 
+The last of those cases cures a bench fault. A channel whose last packet carries
+a MAP cut by ``rst_half_n`` sends the rest as stuffing and never resumes the MAP,
+so with no further work no packet follows and the receiver model kept the cut MAP
+open until the drain timed out (``maps`` seed 4 on the Yosys reading, and seed 5 in
+an earlier variant of the bench). The extra frame's pointer field closes the cut
+MAP, which is then checked as a prefix of its expected MAP.
+
 A case in ``maps`` sends a MAP within 16 cycles of a packet start of its channel,
 16 times on each of channels 3 and 12, and requires at least one of those packets
 to stop its data frames (seeds 1 to 5 stop 2 to 6). The engine builds a packet
 ahead of the port, so a MAP can land after the packet's last frame decision, and
 about one seed in a hundred may find no stopped packet on a correct design. While
-this case was written, it once ran ahead of the ``rst_half_n`` abort section and so
-shifted that section's random sequence, and ``maps`` seed 5 then stalled: channel 5
-sent no packet for 80,000 cycles after the 12 aborts, with 3 credits out. The case
-now runs last, that sequence is unchanged and passes, and the stall is listed as a
-weakness of the frame engine that no run of the list reproduces.
+this case was written, it once ran ahead of the ``rst_half_n`` abort section, and
+``maps`` seed 5 then stalled after the aborts. That was the receiver fault above
+(channel 5's last packet ended in a cut MAP), and that variant passes seeds 2 to 5
+with the extra frames.
 
 The ``resets`` run passes on the RTL under Verilator and fails on the RTL as Yosys
 reads it and on both netlists, which sign-off proves equal to that reading: one MAP
-of channel 15 is still waiting at the derived limit after ``rst_core_n``. Two causes
-were traced in the failing window. The frame engine gives the MAP token to a
-thread that holds a SYNC packet for it without checking the other thread's owed
-MAP turn, so channel 15's MAP was deferred three times, against the owed-turn rule
-of the MAP stream. And the divider registers are written with blocking assignments:
-under Verilator the clk_half and clk_quarter registers sample clk_core data from
-before the edge, as the balanced trees do in silicon, while the Yosys reading and
-the zero-delay netlists sample it after the edge, so the two ports' packet slots
-line up one clk_core cycle apart and the run passes in one alignment only. Both
-call for an RTL change, and the mutants cannot be drawn on the project's run list
-until then. In a scratch copy that runs ``resets`` at seed
+of channel 15 is still waiting at the derived limit after ``rst_core_n``. On the
+Yosys reading, seeds 1 to 5 of the seven runs give 33 of 35 (``resets`` seeds 1
+and 3). The divider registers are written with blocking
+assignments on purpose (R6): under Verilator the clk_half and clk_quarter
+registers sample clk_core data from before the edge, as the balanced trees do in
+silicon, while the Yosys reading and the zero-delay netlists sample it after the
+edge. The two ports' packet slots then line up one clk_core cycle apart, and the
+MAP token, which runs near its limit under this load, is given differently. In the
+failing window the token went three times to a thread that held a SYNC packet for
+it, ahead of the other thread's owed MAP turn for channel 15.
+
+Making a waiting SYNC packet yield to an owed turn was tried in four forms (on the
+wait branch alone, with a flag for the thread that opened the last MAP, for SYNC
+waits only, and only while the other thread wants the token). Each passes
+``resets`` seed 1 on the Yosys reading, and each loses ``review_stamps`` at most
+seeds (saturated ports, SYNC interval 70), because every deferred SYNC MAP costs its
+channel a packet before the next SYNC and a blocked wait idles the port. The wait
+rule and the owed-turn rule of the MAP stream conflict whenever both threads are
+owed, which under this load is most of the time, so the rule itself needs rework.
+Until then the mutants cannot be drawn on the project's run list. In a scratch copy that runs ``resets`` at seed
 2, 28 of 30 mutants and 16 of 20 control mutants are caught. Of the survivors, two
 have no effect at the pins (a bank port's request enable without its reset, whose
 extra read nothing captures, and the MAP read channel loaded in every cycle, which

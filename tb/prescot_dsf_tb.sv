@@ -2637,6 +2637,11 @@ module prescot_dsf_tb;
     mapper_on = 1'b0;
     feeder_on = 1'b0;
     wait_map_idle(20000);
+
+    // One more frame for every channel. A MAP cut in a channel's last packet stays
+    // open at the receiver until a later packet's pointer field closes it, and the
+    // channel sends no further packet without work.
+    for (int c = 0; c < NUM_CHANNELS; c++) send_frame(find_frame(60, 300), c, 1'b1);
     wait_drained(80000, "MAPs after rst_half_n aborts");
     wait_quiet(400, 10000);
     clear_counters();
