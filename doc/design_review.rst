@@ -340,6 +340,14 @@ seeds (saturated ports, SYNC interval 70), because every deferred SYNC MAP costs
 channel a packet before the next SYNC and a blocked wait idles the port. The wait
 rule and the owed-turn rule of the MAP stream conflict whenever both threads are
 owed, which under this load is most of the time, so the rule itself needs rework.
+Six further forms were tried: a wait allowed to override an owed turn once in a
+row, a planning wait for a channel deferred while owed, stuffing a SYNC packet
+after the SYNC when it defers an owed MAP, scheduler priority for such a channel
+with the other thread barred from MAPs, and combinations of these. Each either
+drops ``workload`` to 48 cycles a packet, stalls the MAP stream, or passes
+``resets`` in one ordering and fails it in the other. The likely way out is to
+take the MAP decision of the later port away from its SYNC window, for example by
+claiming the token near the end of the packet's tail, which was not tried.
 Until then the mutants cannot be drawn on the project's run list. In a scratch copy that runs ``resets`` at seed
 2, 28 of 30 mutants and 16 of 20 control mutants are caught. Of the survivors, two
 have no effect at the pins (a bank port's request enable without its reset, whose
@@ -353,3 +361,10 @@ Coverage shows that the third entry of the packer's write queue (R10) is never
 loaded: a word is pushed at most every other cycle and the head waits at most
 one cycle for its bank, so two entries would serve. The entry stays in the RTL
 until the queue is resized, and is excluded from coverage with that reason.
+
+R7 is covered by sign-off hold at every corner, which passes with the delivered
+slews. The clock slew measurement at every SRAM clock pin is not made by the own
+clock check, because that check reads slew only under an SDC clock-path limit and
+the SDC sets none. A reading of the record 18 database gives 33 to 157 ps at the
+slow corner on eight of the ten macros, and 323 and 280 ps on banks 2 and 6, above
+the 0.2 ns at which the hold budget was set.
