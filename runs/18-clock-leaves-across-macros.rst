@@ -26,7 +26,7 @@ clean-checkout ``make signoff THREADS=8`` of commit 49bc845 (RTL of e743032).
 In that run the step changed 18 leaves: 7 buffers moved to their registers,
 3 groups of registers joined a sibling leaf and 8 got a copy of their buffer.
 The round rerouted 149 nets with no router or antenna violation. The flow
-took 61 minutes to the GDS.
+took 61 minutes to the GDS and the whole ``make signoff`` 121 minutes.
 
 That run's verdict was SIGNOFF FAIL, only because the pending row of the clock
 slew had nothing left under it. With the row removed, ``signoff run

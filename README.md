@@ -26,14 +26,15 @@ run --early` on the placed database. `.ci/run` calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with four
 ECO rounds on extracted parasitics (slow-corner repair, fast-corner hold,
-shift-mode hold, and the clk_core delay-buffer trim), runs the sign-off
+shift-mode hold, and the clk_core round, which trims delay buffers and
+mends clock leaves split by an SRAM), runs the sign-off
 command with `--record` (so runs/signoff.csv follows the latest full run) and
 the own scripts: clock insertion, skew and crossings at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation, the
 divided clocks' first rise, the stamp-to-pin latency, the floorplan, pin,
 layer and scan check of the final database, and the TopMetal2 check. It takes
-about two hours on 8 threads (120 minutes in record 17). `make views` writes the hand-off
-views (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC of
+about two hours on 8 threads (121 minutes in record 18). `make views` writes
+the hand-off views (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC of
 both modes). The block is one level, so flat timing across levels does not
 apply.
 
@@ -51,8 +52,8 @@ the own checks), and `signoff run --record` again on that build from a clean
 clone of commit 5f4be57, which removes the pending row of the clock-pin slew
 that the first run found nothing under. The RTL is that of e743032. Record 17
 is a clean-checkout `make signoff` of 0a68c5a that repeats record 16 figure for
-figure. Bench and coverage figures are from record 18; the bench of this
-commit adds one stimulus step to `maps` after it (record 18 explains).
+figure. Bench, gatesim and coverage figures are from the second sign-off run
+of record 18, whose bench is that of this commit.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
