@@ -7,6 +7,7 @@
     "rtl/dsf_clock_gate.sv",
     "rtl/dsf_clock_mux.sv",
     "rtl/dsf_clock_reset.sv",
+    "rtl/dsf_cross_hold.sv",
     "rtl/dsf_desc_store.sv",
     "rtl/dsf_frame_crc64.sv",
     "rtl/dsf_frame_engine.sv",

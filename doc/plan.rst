@@ -609,8 +609,43 @@ clk_half rises on E1, E3, E5 and so on, and clk_quarter on E1, E5, E9. The phase
 start on the same edge, so all downstream clocks of the chip stay in phase.
 
 In RTL simulation the divider wrapper raises the divided clocks before any nonblocking
-update of the same clk_core edge, so RTL and netlist capture the same data at every
-crossing.
+update of the same clk_core edge, so a divided register takes clk_core data from
+before the edge, as it does in silicon with balanced trees. A zero-delay netlist
+raises the divided clocks only after the clk_core flops have changed. So that both
+readings capture the same data, every clk_core signal that a divided register
+samples either changes only at edges on which that clock does not rise, or passes
+through a crossing hold (``dsf_cross_hold``). The hold shows the live value in the
+clk_core cycle before a rising edge of its clock (the window below) and a copy one
+clk_core cycle old in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - signal
+     - into
+     - treatment
+   * - staging write pointer, per port
+     - clk_quarter
+     - hold, window at phase 0
+   * - clk_core reset toward the TS ports
+     - clk_quarter
+     - hold, window at phase 0
+   * - timestamp toward the MAP table
+     - clk_half
+     - hold, window at phase 0 or 2
+   * - slot busy flags toward the MAP table
+     - clk_half
+     - hold, window at phase 0 or 2
+   * - register read multiplexer (clk_core counters)
+     - clk_half
+     - hold, window at phase 0 or 2
+   * - MAP read request and address, bit clears
+     - clk_half
+     - change only at edges after phase 1 or 3
+   * - release of ``rst_n`` to the divided domains
+     - both
+     - one clk_core cycle late, at E2
 
 The three functional clocks rise together. Every crossing between them is an ordinary
 path timed in one clk_core period, with no false paths, clock groups or synchronizers
@@ -631,7 +666,8 @@ Resets
    * - ``rst_n``
      - synchronous to clk_core
      - dividers and phase copy (synchronously), and through ``rst_glob_q_n`` every
-       domain reset and synchronizer (asynchronously)
+       domain reset and synchronizer (asynchronously). The divided domains' copy
+       releases one clk_core cycle later, at E2.
    * - ``rst_core_n``
      - two-flop synchronizer and one register in clk_core
      - clk_core domain

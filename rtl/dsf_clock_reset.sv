@@ -11,7 +11,10 @@ module dsf_clock_reset (
   output logic       clk_half,
   output logic       clk_quarter,
   output logic [1:0] phase,
+  output logic       half_window,
+  output logic       quarter_window,
   output logic       rst_glob_n,
+  output logic       rst_divided_n,
   output logic       rst_core_n,
   output logic       rst_half_n,
   output logic       rst_quarter_n
@@ -72,6 +75,11 @@ module dsf_clock_reset (
 
   assign phase = phase_q;
 
+  // A clk_half edge follows every cycle with phase[0] low, a clk_quarter edge every
+  // cycle with phase 0.
+  assign half_window = !phase_q[0];
+  assign quarter_window = phase_q == 2'd0;
+
   // GLOBAL RESET
   logic rst_glob_q_n;
 
@@ -79,8 +87,18 @@ module dsf_clock_reset (
     rst_glob_q_n <= rst_n_pin;
   end
 
+  // The divided domains leave rst_n one clk_core cycle later, at an edge on which
+  // neither divided clock rises, so no divided flop sees the release and its own
+  // clock edge together.
+  logic rst_glob_late_q_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_glob_late_q_n <= rst_glob_q_n;
+  end
+
   // Every reset is forced inactive in shift mode so that scan_clk never clears a chain.
   assign rst_glob_n = rst_glob_q_n | scan_mode;
+  assign rst_divided_n = (rst_glob_q_n & rst_glob_late_q_n) | scan_mode;
 
   // DOMAIN RESETS
   logic core_synced;
@@ -99,14 +117,14 @@ module dsf_clock_reset (
 
   dsf_sync u_half_sync (
     .clk   (clk_half),
-    .rst_n (rst_glob_n),
+    .rst_n (rst_divided_n),
     .d     (rst_half_n_pin),
     .q     (half_synced)
   );
 
   dsf_sync u_quarter_sync (
     .clk   (clk_quarter),
-    .rst_n (rst_glob_n),
+    .rst_n (rst_divided_n),
     .d     (rst_quarter_n_pin),
     .q     (quarter_synced)
   );
@@ -119,16 +137,16 @@ module dsf_clock_reset (
     end
   end
 
-  always_ff @(posedge clk_half or negedge rst_glob_n) begin
-    if (!rst_glob_n) begin
+  always_ff @(posedge clk_half or negedge rst_divided_n) begin
+    if (!rst_divided_n) begin
       rst_half_q_n <= 1'b0;
     end else begin
       rst_half_q_n <= half_synced;
     end
   end
 
-  always_ff @(posedge clk_quarter or negedge rst_glob_n) begin
-    if (!rst_glob_n) begin
+  always_ff @(posedge clk_quarter or negedge rst_divided_n) begin
+    if (!rst_divided_n) begin
       rst_quarter_q_n <= 1'b0;
     end else begin
       rst_quarter_q_n <= quarter_synced;

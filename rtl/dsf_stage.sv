@@ -10,8 +10,10 @@ module dsf_stage
   input  logic                clk_core,
   input  logic                clk_quarter,
   /* verilator lint_off SYNCASYNCNET */
-  input  logic                rst_glob_n,   // also read by the checks below
+  input  logic                rst_glob_n,
+  input  logic                rst_divided_n,   // also read by the checks below
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                quarter_window,
   input  logic                core_in_reset,
   input  logic                port_in_reset,
   input  logic                scan_en,
@@ -49,12 +51,27 @@ module dsf_stage
     return INDEX_BITS'((ptr >= DEPTH) ? ptr - DEPTH : ptr);
   endfunction
 
+  function automatic logic [PTR_BITS-1:0] distance(input logic [PTR_BITS-1:0] head, input logic [PTR_BITS-1:0] tail);
+    return (head >= tail) ? head - tail : head + DEPTH + DEPTH - tail;
+  endfunction
+
   logic [PTR_BITS-1:0] wr_ptr_q;
+  logic [PTR_BITS-1:0] wr_ptr_port;
   logic [PTR_BITS-1:0] rd_ptr_q;
   logic [PTR_BITS-1:0] count;
+  logic [PTR_BITS-1:0] port_count;
 
   // Read pointer is a clk_quarter register read here as data, a timed crossing.
-  assign count = (wr_ptr_q >= rd_ptr_q) ? wr_ptr_q - rd_ptr_q : wr_ptr_q + DEPTH + DEPTH - rd_ptr_q;
+  assign count = distance(wr_ptr_q, rd_ptr_q);
+
+  dsf_cross_hold #(.WIDTH(PTR_BITS)) u_wr_ptr_hold (
+    .clk_core (clk_core),
+    .window   (quarter_window),
+    .d        (wr_ptr_q),
+    .q        (wr_ptr_port)
+  );
+
+  assign port_count = distance(wr_ptr_port, rd_ptr_q);
 
   // WRITE SIDE
   logic wr_ready_q;
@@ -114,13 +131,13 @@ module dsf_stage
   // read multiplexer two gate levels deep and its select fanout per bit at one entry.
   logic [ENTRY_BITS-1:0] head;
 
-  always_ff @(posedge clk_quarter or negedge rst_glob_n) begin
-    if (!rst_glob_n) begin
+  always_ff @(posedge clk_quarter or negedge rst_divided_n) begin
+    if (!rst_divided_n) begin
       rd_ptr_q <= '0;
       rd_select <= STAGE_DEPTH'(1);
     end else if (port_in_reset) begin
-      rd_ptr_q <= wr_ptr_q;
-      rd_select <= STAGE_DEPTH'(1) << wr_index;
+      rd_ptr_q <= wr_ptr_port;
+      rd_select <= STAGE_DEPTH'(1) << entry_index(wr_ptr_port);
     end else if (rd_take) begin
       rd_ptr_q <= advance(rd_ptr_q);
       rd_select <= {rd_select[STAGE_DEPTH-2:0], rd_select[STAGE_DEPTH-1]};
@@ -135,14 +152,14 @@ module dsf_stage
   end
 
   assign rd_ptr = rd_ptr_q;
-  assign rd_count = count;
-  assign rd_valid = count != '0;
+  assign rd_count = port_count;
+  assign rd_valid = port_count != '0;
   assign {rd_data, rd_first, rd_pusi, rd_channel} = head;
 
   // CHECKS
   // A flush can leave the count wrong for one clk_core cycle, never at a clk_quarter edge.
-  assert property (@(posedge clk_quarter) disable iff (!rst_glob_n) count <= DEPTH);
-  assert property (@(posedge clk_quarter) disable iff (!rst_glob_n) !rd_take || rd_valid);
-  assert property (@(posedge clk_quarter) disable iff (!rst_glob_n) rd_select == STAGE_DEPTH'(1) << entry_index(rd_ptr_q));
+  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n) port_count <= DEPTH);
+  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n) !rd_take || rd_valid);
+  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n) rd_select == STAGE_DEPTH'(1) << entry_index(rd_ptr_q));
 
 endmodule

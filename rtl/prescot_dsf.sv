@@ -78,7 +78,10 @@ module prescot_dsf
   logic       clk_half;
   logic       clk_quarter;
   logic [1:0] phase;
+  logic       half_window;
+  logic       quarter_window;
   logic       rst_glob_q_n;
+  logic       rst_divided_n;
   logic       rst_core_q_n;
   logic       rst_half_q_n;
   logic       rst_quarter_q_n;
@@ -95,7 +98,10 @@ module prescot_dsf
     .clk_half          (clk_half),
     .clk_quarter       (clk_quarter),
     .phase             (phase),
+    .half_window       (half_window),
+    .quarter_window    (quarter_window),
     .rst_glob_n        (rst_glob_q_n),
+    .rst_divided_n     (rst_divided_n),
     .rst_core_n        (rst_core_q_n),
     .rst_half_n        (rst_half_q_n),
     .rst_quarter_n     (rst_quarter_q_n)
@@ -296,6 +302,7 @@ module prescot_dsf
   logic [1:0][PTR_BITS-1:0]     stage_wr_ptr;
   logic [1:0][PTR_BITS-1:0]     stage_rd_ptr;
   logic [24:0]                  map_timestamp;
+  logic [24:0]                  map_timestamp_half;
   logic                         map_mem_read;
   logic [7:0]                   map_mem_read_address;
   logic [31:0]                  map_mem_read_data;
@@ -306,6 +313,7 @@ module prescot_dsf
   logic [MAP_SLOTS-1:0][10:0]   slot_length;
   logic [MAP_SLOTS-1:0][6:0]    slot_start;
   logic [MAP_SLOTS-1:0]         slot_busy;
+  logic [MAP_SLOTS-1:0]         slot_busy_half;
   logic                         slot_clear_valid;
   logic [2:0]                   slot_clear_slot;
   logic [3:0]                   slot_clear_channel;
@@ -372,10 +380,24 @@ module prescot_dsf
   );
 
   // MAP BUFFER
+  dsf_cross_hold #(.WIDTH(25)) u_timestamp_hold (
+    .clk_core (clk_core_tree),
+    .window   (half_window),
+    .d        (map_timestamp),
+    .q        (map_timestamp_half)
+  );
+
+  dsf_cross_hold #(.WIDTH(MAP_SLOTS)) u_slot_busy_hold (
+    .clk_core (clk_core_tree),
+    .window   (half_window),
+    .d        (slot_busy),
+    .q        (slot_busy_half)
+  );
+
   dsf_map_buffer u_map_buffer (
     .clk_half         (clk_half),
     .rst_half_n       (rst_half_q_n),
-    .rst_glob_n       (rst_glob_q_n),
+    .rst_glob_n       (rst_divided_n),
     .scan_en          (scan_en),
     .map_valid        (map_valid),
     .map_ready        (map_ready),
@@ -384,7 +406,7 @@ module prescot_dsf
     .map_last         (map_last),
     .chan_enable      (chan_enable),
     .map_max_age      (map_max_age),
-    .timestamp        (map_timestamp),
+    .timestamp        (map_timestamp_half),
     .mem_read         (map_mem_read),
     .mem_read_address (map_mem_read_address),
     .mem_read_data    (map_mem_read_data),
@@ -394,7 +416,7 @@ module prescot_dsf
     .slot_mask        (slot_mask),
     .slot_length      (slot_length),
     .slot_start       (slot_start),
-    .slot_busy        (slot_busy),
+    .slot_busy        (slot_busy_half),
     .clear_valid      (slot_clear_valid),
     .clear_slot       (slot_clear_slot),
     .clear_channel    (slot_clear_channel),
@@ -421,11 +443,21 @@ module prescot_dsf
     logic                rd_pusi;
     logic [2:0]          rd_channel;
     logic [PTR_BITS-1:0] rd_count;
+    logic                core_in_reset_port;
+
+    dsf_cross_hold u_core_reset_hold (
+      .clk_core (clk_core_tree),
+      .window   (quarter_window),
+      .d        (!rst_core_q_n),
+      .q        (core_in_reset_port)
+    );
 
     dsf_stage #(.PORT(port)) u_stage (
       .clk_core      (clk_core_tree),
       .clk_quarter   (clk_quarter),
       .rst_glob_n    (rst_glob_q_n),
+      .rst_divided_n (rst_divided_n),
+      .quarter_window (quarter_window),
       .core_in_reset (!rst_core_q_n),
       .port_in_reset (!rst_quarter_q_n),
       .scan_en       (scan_en),
@@ -449,7 +481,7 @@ module prescot_dsf
     dsf_ts_port #(.PORT(port)) u_ts_port (
       .clk_quarter       (clk_quarter),
       .rst_quarter_n     (rst_quarter_q_n),
-      .core_in_reset     (!rst_core_q_n),
+      .core_in_reset     (core_in_reset_port),
       .rd_valid          (rd_valid),
       .rd_take           (rd_take),
       .rd_data           (rd_data),
@@ -488,6 +520,15 @@ module prescot_dsf
   logic [3:0]  reg_write_strobe;
   logic [11:0] reg_read_address;
   logic [31:0] reg_read_data;
+  logic [31:0] reg_read_mux;
+
+  // The read multiplexer holds clk_core counters.
+  dsf_cross_hold #(.WIDTH(32)) u_read_hold (
+    .clk_core (clk_core_tree),
+    .window   (half_window),
+    .d        (reg_read_mux),
+    .q        (reg_read_data)
+  );
 
   dsf_axil_slave u_axil (
     .clk_half          (clk_half),
@@ -529,7 +570,7 @@ module prescot_dsf
     .reg_write_data    (reg_write_data),
     .reg_write_strobe  (reg_write_strobe),
     .reg_read_address  (reg_read_address),
-    .reg_read_data     (reg_read_data),
+    .reg_read_data     (reg_read_mux),
     .chan_enable       (chan_enable),
     .hold_off          (hold_off),
     .sync_interval     (sync_interval),

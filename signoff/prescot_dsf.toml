@@ -80,7 +80,7 @@ reason = "clock dividers clocked ahead of the clk_core tree so that the divided 
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
 modes = ["func"]
-gated_by = ["u_clock_reset.rst_glob_q_n"]
+gated_by = ["u_clock_reset.rst_glob_q_n", "u_clock_reset.rst_glob_late_q_n"]
 reason = "domain resets from the chip's reset controller, synchronized in their own clock domain"
 
 [[crossing]]
