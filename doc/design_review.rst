@@ -79,6 +79,10 @@ Review table
        apart at every crossing.
      - minor
      - The divider wrapper raises the divided clocks before nonblocking updates.
+       A zero-delay netlist still raises them after the clk_core updates, so
+       each clk_core signal sampled by a divided register changes only between
+       that clock's edges or passes through a crossing hold, and the divided
+       domains leave ``rst_n`` one cycle later.
      - gate-level run of the testbench on the netlist, crossing checks in the
        testbench
    * - R7
@@ -319,43 +323,45 @@ this case was written, it once ran ahead of the ``rst_half_n`` abort section, an
 (channel 5's last packet ended in a cut MAP), and that variant passes seeds 2 to 5
 with the extra frames.
 
-The ``resets`` run passes on the RTL under Verilator and fails on the RTL as Yosys
-reads it and on both netlists, which sign-off proves equal to that reading: one MAP
-of channel 15 is still waiting at the derived limit after ``rst_core_n``. On the
-Yosys reading, seeds 1 to 5 of the seven runs give 33 of 35 (``resets`` seeds 1
-and 3). The divider registers are written with blocking
-assignments on purpose (R6): under Verilator the clk_half and clk_quarter
-registers sample clk_core data from before the edge, as the balanced trees do in
-silicon, while the Yosys reading and the zero-delay netlists sample it after the
-edge. The two ports' packet slots then line up one clk_core cycle apart, and the
-MAP token, which runs near its limit under this load, is given differently. In the
-failing window the token went three times to a thread that held a SYNC packet for
-it, ahead of the other thread's owed MAP turn for channel 15.
+The ``resets`` run used to fail on the RTL as Yosys reads it and on both
+netlists: one MAP of channel 15 was still waiting at the derived limit after
+``rst_core_n``. The divider registers are written with blocking assignments on
+purpose (R6), so under Verilator the clk_half and clk_quarter registers sample
+clk_core data from before the edge, as the balanced trees do in silicon. The
+Yosys reading and the zero-delay netlists raise the divided clocks only after the
+clk_core flops have changed, so they sampled the new data. The two ports' packet
+slots then lined up one clk_core cycle apart, and the MAP token, which runs near
+its limit under this load, went three times to a thread that held a SYNC packet
+for it, ahead of the other thread's owed MAP turn for channel 15.
 
-Making a waiting SYNC packet yield to an owed turn was tried in four forms (on the
-wait branch alone, with a flag for the thread that opened the last MAP, for SYNC
-waits only, and only while the other thread wants the token). Each passes
-``resets`` seed 1 on the Yosys reading, and each loses ``review_stamps`` at most
-seeds (saturated ports, SYNC interval 70), because every deferred SYNC MAP costs its
-channel a packet before the next SYNC and a blocked wait idles the port. The wait
-rule and the owed-turn rule of the MAP stream conflict whenever both threads are
-owed, which under this load is most of the time, so the rule itself needs rework.
-Six further forms were tried: a wait allowed to override an owed turn once in a
-row, a planning wait for a channel deferred while owed, stuffing a SYNC packet
-after the SYNC when it defers an owed MAP, scheduler priority for such a channel
-with the other thread barred from MAPs, and combinations of these. Each either
-drops ``workload`` to 48 cycles a packet, stalls the MAP stream, or passes
-``resets`` in one ordering and fails it in the other. The likely way out is to
-take the MAP decision of the later port away from its SYNC window, for example by
-claiming the token near the end of the packet's tail, which was not tried.
-Until then the mutants cannot be drawn on the project's run list. In a scratch copy that runs ``resets`` at seed
-2, 28 of 30 mutants and 16 of 20 control mutants are caught. Of the survivors, two
-have no effect at the pins (a bank port's request enable without its reset, whose
-extra read nothing captures, and the MAP read channel loaded in every cycle, which
-the splice reads only with a valid), one is never reached (a descriptor pop refused
-in the last step before stuffing), and two change only timing that the
-specification does not bound (the MAP token held to the end of the MAP body, the
-next frame's HCS two cycles late).
+The fix is in the crossings, not in the token rule. Every clk_core signal that a
+divided register samples now either changes only at edges on which that clock
+does not rise, or passes through a crossing hold, and the divided domains leave
+``rst_n`` one clk_core cycle later (specification, Clocks). The port traces of the seven
+runs at seeds 1 to 10 (70 runs) are identical, cycle for cycle, between the RTL
+under Verilator, the same RTL with a nonblocking divider, and the RTL as Yosys
+reads it, and the RTL traces are those of the previous RTL. The holds add 74
+flops and synthesis gives 42,858 standard cells (42,614 before).
+
+The token's fairness still depends on the ports' slot alignment, which silicon
+fixes, so it stays a listed weakness. In the other alignment the SYNC-wait rule
+and the owed-turn rule of the MAP stream conflict whenever both threads are owed.
+Ten variants of those rules were tried before the crossing fix (a waiting SYNC
+packet yielding to an owed turn in four forms, an override allowed once in a row,
+a planning wait for a channel deferred while owed, stuffing a SYNC packet after
+the SYNC when it defers an owed MAP, scheduler priority for such a channel with
+the other thread barred, and combinations). Each lost ``review_stamps`` at
+saturated ports, dropped ``workload`` to 48 cycles a packet, stalled the MAP
+stream, or passed ``resets`` in one ordering and failed it in the other.
+
+Mutants are now drawn on the project's run list. Record 19 catches 26 of 30
+and 18 of 20 control mutants. Of the five survivors, two have no effect at the
+pins (a bank port's request enable without its reset, whose extra read nothing
+captures, and the MAP read channel loaded in every cycle, which the splice reads
+only with a valid). The other three are listed until tests catch them: slot 1's
+busy flag toward the MAP table stuck at 0 (the table could free slot 1 during a
+splice), thread 1 always counted as the token's last holder in the owed-turn
+rule, and the descriptor drop pop's condition inverted.
 
 Coverage shows that the third entry of the packer's write queue (R10) is never
 loaded: a word is pushed at most every other cycle and the head waits at most
@@ -365,6 +371,7 @@ until the queue is resized, and is excluded from coverage with that reason.
 R7 is covered by sign-off hold at every corner, which passes with the delivered
 slews. The clock slew measurement at every SRAM clock pin is not made by the own
 clock check, because that check reads slew only under an SDC clock-path limit and
-the SDC sets none. A reading of the record 18 database gives 33 to 157 ps at the
-slow corner on eight of the ten macros, and 323 and 280 ps on banks 2 and 6, above
-the 0.2 ns at which the hold budget was set.
+the SDC sets none. A reading of the record 18 database gave 33 to 157 ps at the
+slow corner on eight of the ten macros, and 323 and 280 ps on banks 2 and 6. In
+record 19 nine macros see 33 to 41 ps and bank 2 sees 257 ps, above the 0.2 ns at
+which the hold budget was set.

@@ -33,7 +33,7 @@ the own scripts: clock insertion, skew and crossings at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation, the
 divided clocks' first rise, the stamp-to-pin latency, the floorplan, pin,
 layer and scan check of the final database, and the TopMetal2 check. It takes
-about two hours on 8 threads (121 minutes in record 18). `make views` writes
+about two hours on 8 threads (129 minutes in record 19). `make views` writes
 the hand-off views (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC of
 both modes). The block is one level, so flat timing across levels does not
 apply.
@@ -46,83 +46,74 @@ platform files of OpenROAD-flow-scripts under `$FLOW_HOME` where they lie.
 
 ## Targets and results
 
-Layout figures are from record 18: one clean-checkout `make signoff` of
-commit 49bc845 (synthesis through the four ECO rounds, the GDS, sign-off and
-the own checks), and `signoff run --record` again on that build from a clean
-clone of commit 5f4be57, which removes the pending row of the clock-pin slew
-that the first run found nothing under. The RTL is that of e743032. Record 17
-is a clean-checkout `make signoff` of 0a68c5a that repeats record 16 figure for
-figure. Bench, gatesim and coverage figures are from the second sign-off run
-of record 18, whose bench is that of this commit.
+Layout, sign-off and own-check figures are from record 19: one clean-checkout
+`make signoff` of commit c39a38d (synthesis through the four ECO rounds, the
+GDS, sign-off and the own checks). Sign-off passes (SIGNOFF PASS, 28 checks);
+the own clock check misses one item, so the target exits with an error.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (18) | met |
-| SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (18) | met |
-| SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (18) | met |
-| divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (18) | met |
-| setup, slow corner, 5% OCV | 0 ns | +0.319 ns | 18 | met |
-| hold, every corner and mode | 0 ns | +0.024 ns (shift and func, fast) | 18 | met |
-| recovery and removal | 0 ns | met at every corner | 18 | met |
-| insertion delay | 3.0 ns | 2.67 ns (scan_clk, slow), 2.55 ns (clk_half, slow) | 18, own clock check | met |
-| skew within a domain | 0.6 ns | 0.404 ns clk_core (slow), 0.550 ns scan_clk (shift, slow) | 18, own clock check | met |
-| skew between domains at crossings | 0.5 ns | 0.455 ns (clk_core to clk_half, slow), 0.037 ns at the lockup latch | 18, own clock check | met |
-| port skew at port registers | sign-off's | 0.35 ns, met | 18, `clocks` | met |
-| clock pin slew, typical | 150 ps | 72.5 ps | 18, `clocks` | met |
-| uncertainty, derates, port budgets, drivers, loads | specification | as specified | 18, `sdc` | met |
-| no false paths or clock groups among the three clocks | none | none | 18, `exceptions` | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | none over | 18, `electrical` | met |
-| outline | about 2:1, long edges north and south | 2735.0 x 1364.6 um core | 14, floorplan check | met |
-| starting utilization | 53% | 53.0% (61.5% placed and routed) | 14, 18 | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 18, `routing` and own checks | met |
-| static IR drop | 3% per rail | 0.12% (ideal supplies at the TopMetal1 pins) | 18, `ir` | met |
-| power, workload | none | 37.8 mW | 18, `power` | measured |
-| DRC, LVS, antennas | clean | clean (0 DRC violations) | 18 | met |
-| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | 18, `coverage` | met |
-| mutants | sign-off's bars | not drawn: run `resets` fails on the RTL as Yosys reads it | 18, `mutants` | open |
-| bench on the netlists | every run | `resets` fails on both netlists | 18, `gatesim` | missed |
-| planned size | about 31,000 cells | 34,024 logic cells, 42,614 synthesized, 51,476 placed and routed | 18 | nearest depth chosen |
+| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (19) | met |
+| SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (19) | met |
+| SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (19) | met |
+| divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (19) | met |
+| setup, slow corner, 5% OCV | 0 ns | +0.131 ns | 19 | met |
+| hold, every corner and mode | 0 ns | +0.050 ns (func and shift, fast) | 19 | met |
+| recovery and removal | 0 ns | met at every corner | 19 | met |
+| insertion delay | 3.0 ns | 2.70 ns (scan_clk, slow), 2.59 ns (clk_half, slow) | 19, own clock check | met |
+| skew within a domain | 0.6 ns | 0.442 ns clk_core, 0.532 ns clk_half (slow); 0.602 ns scan_clk (shift, slow) | 19, own clock check | missed in shift by 2 ps |
+| skew between domains at crossings | 0.5 ns | 0.429 ns (clk_half to clk_core, slow) | 19, own clock check | met |
+| port skew at port registers | sign-off's | 0.31 ns, met | 19, `clocks` | met |
+| clock pin slew, typical | 150 ps | 59.0 ps | 19, `clocks` | met |
+| uncertainty, derates, port budgets, drivers, loads | specification | as specified | 19, `sdc` | met |
+| no false paths or clock groups among the three clocks | none | none | 19, `exceptions` | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | none over | 19, `electrical` | met |
+| outline | about 2:1, long edges north and south | 2736.0 x 1368.4 um core | 19, `size` and floorplan check | met |
+| starting utilization | 53% | 53.0% (61.6% placed and routed) | 14, 19 | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 19, `routing` and own checks | met |
+| static IR drop | 3% per rail | 0.37% (ideal supplies at the TopMetal1 pins) | 19, `ir` | met |
+| power, workload | none | 39.5 mW | 19, `power` | measured |
+| DRC, LVS, antennas | clean | clean (0 DRC violations) | 19 | met |
+| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | 19, `coverage` | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | 19, `mutants` | met |
+| bench on the netlists | every run | every run passes on both netlists | 19, `gatesim` | met |
+| planned size | about 31,000 cells | 34,327 logic cells, 42,858 synthesized, 52,068 placed and routed | 19 | nearest depth chosen |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model;
-the RTL at STAGE_DEPTH 4; the testbench (seven runs and a scan-mode bench);
+the RTL at STAGE_DEPTH 4, which is ready to freeze (42,858 cells and
+697,766 um2 of standard-cell area at synthesis, 34,327 logic cells without
+buffers, record 19); the testbench (seven runs and a scan-mode bench);
 constraints for both modes; the flow from synthesis to GDS with scan chains,
 reset trees, clock trees, wire parasitics fitted to extraction and four ECO
 rounds on extracted parasitics; the hand-off views; the own checks, each with
 a fault test; full sign-off of the routed design in both modes at every
-corner with setup, hold, electrical limits, clock limits, DRC, LVS, antennas,
-routing, equivalence, crossings, power grid, IR drop and coverage met, and the
-own checks met at every corner and mode, from one clean-checkout `make
-signoff` (record 18).
+corner, SIGNOFF PASS with every check met, from one clean-checkout `make
+signoff` (record 19). Since record 19 the bench runs the same on the RTL, on
+the RTL as Yosys reads it and on both netlists: every clk_core signal that a
+divided-clock register samples is held across that clock's edge, so a
+zero-delay netlist captures the data that silicon does (review item R6).
 
-Open (each miss stands in signoff/pending with its figure):
+Open:
 
-- The RTL is not declared ready to freeze. At synthesis the RTL of e743032
-  gives 42,614 cells and 693,261 um2 of standard-cell area (34,024 logic
-  cells without buffers, record 18). Every run of the list passes on the RTL
-  under Verilator (69 of 70 runs at seeds 1 to 10), but `resets` fails on the
-  RTL as Yosys reads it and on both netlists (33 of 35 runs at seeds 1 to 5
-  on the Yosys reading): one MAP of a channel is still waiting at the bench's
-  derived limit. The divider registers are written with blocking assignments
-  on purpose (review item R6), so under Verilator the divided clocks'
-  registers sample clk_core data from before the edge, as in silicon, while
-  the Yosys reading and the zero-delay netlists sample it after the edge.
-  The ports' packet slots then line up one clk_core cycle apart, and the MAP
-  token, which runs near its limit under this load, goes three times to a
-  thread that holds a SYNC packet for it ahead of the other thread's owed
-  MAP turn. Making the waiting SYNC packet yield was tried in four forms,
-  and each loses `review_stamps` at saturated ports, so the MAP stream's
-  wait rule and owed-turn rule need rework together (review table, test
-  status). Until then the mutants cannot be drawn on the run list (28 of 30
-  and 16 of 20 caught in a scratch copy that runs `resets` at seed 2).
-  `review` seed 6 (a data channel passed over for 26 packet slots while
-  MAP-class picks go first) is a listed weakness of the port scheduler.
-- The clock pins of SRAM banks 2 and 6 see 323 and 280 ps of slew at the
-  slow corner (257 and 222 ps at typical) on the database of record 18, where
-  review item R7 budgeted the SRAM input hold at an A_CLK slew of 0.2 ns or
-  less. Sign-off's setup and hold, which read those slews, pass, and no
-  electrical limit is broken. The own clock check reads slew only where the
-  SDC sets a clock-path limit, and the SDC sets none, so the slew measurement
-  at every SRAM clock pin that R7 plans is not yet made by `make signoff`.
-- The design is not signed off.
+- The own clock check misses one item in record 19: scan_clk skew in shift
+  mode at the slow corner is 0.602 ns against 0.6 (a clk_core register at
+  2.704 ns, a clk_half register at 2.102 ns). In shift the clk_core sinks move
+  0.127 ns later than in functional mode and the clk_half sinks 0.041 ns, so
+  the scan clock delay cell that stands in for the divider's clock-to-output
+  is about 0.09 ns short on this tree. Every functional-mode item passes at
+  every corner, and shift passes at typical and fast.
+- The clock pin of SRAM bank 2 sees 257 ps of slew at the slow corner (204 ps
+  at typical) in record 19, where review item R7 budgeted the SRAM input hold
+  at an A_CLK slew of 0.2 ns or less. Sign-off's hold, which reads that slew,
+  passes. The own clock check reads slew only where the SDC sets a clock-path
+  limit, and the SDC sets none, so the slew measurement at every SRAM clock pin
+  that R7 plans is not made by `make signoff`.
+- Three mutants survive that a port could show (slot 1's busy flag toward the
+  MAP table, the token's last holder in the owed-turn rule, the descriptor drop
+  pop), besides two that no port can show. The bars are met.
+- `review` seed 6 (a data channel passed over for 26 packet slots while
+  MAP-class picks go first) is a listed weakness of the port scheduler, and
+  the MAP token's fairness depends on the ports' slot alignment (review table,
+  test status).
