@@ -354,14 +354,27 @@ the other thread barred, and combinations). Each lost ``review_stamps`` at
 saturated ports, dropped ``workload`` to 48 cycles a packet, stalled the MAP
 stream, or passed ``resets`` in one ordering and failed it in the other.
 
-Mutants are now drawn on the project's run list. Record 19 catches 26 of 30
-and 18 of 20 control mutants. Of the five survivors, two have no effect at the
-pins (a bank port's request enable without its reset, whose extra read nothing
-captures, and the MAP read channel loaded in every cycle, which the splice reads
-only with a valid). The other three are listed until tests catch them: slot 1's
-busy flag toward the MAP table stuck at 0 (the table could free slot 1 during a
-splice), thread 1 always counted as the token's last holder in the owed-turn
-rule, and the descriptor drop pop's condition inverted.
+Mutants are now drawn on the project's run list. Record 19 caught 26 of 30
+and 18 of 20 control mutants. A case at the end of ``maps`` now saturates every
+channel of both ports with data and sends eight short MAPs to all 16 channels:
+each port must start 64 MAPs, and neither may run more than one message (eight
+starts) ahead of the other, since the ports take turns at the token. It catches
+thread 1 always counted as the token's last holder, which let one port run 12
+starts ahead. Four survivors remain, and none can be seen at the pins:
+
+- a bank port's request enable without its reset, whose extra read nothing
+  captures;
+- the MAP read channel loaded in every cycle, which the splice reads only with
+  a valid;
+- slot 1's busy flag toward the MAP table stuck at 0. The splice stops serving
+  a freeing slot's words one clk_core cycle after the slot is marked and aborts
+  a cycle later, while even the mutated table frees the slot no earlier than
+  the next clk_half edge and reuses its space later still. A scratch variant of
+  ``review`` that aborts a splice with the MAP in each of the eight slots in
+  turn ran to the same cycle with and without the mutant;
+- the descriptor drop pop's condition inverted. A refused pop is then retried,
+  popped and parked, so the frame opens the channel's next packet as the
+  dropped descriptor would have.
 
 Coverage shows that the third entry of the packer's write queue (R10) is never
 loaded: a word is pushed at most every other cycle and the head waits at most

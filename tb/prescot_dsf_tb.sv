@@ -496,6 +496,9 @@ module prescot_dsf_tb;
   int rx_sync_cut;
   int stamp_error_max;
   int stamp_checks;
+  bit turn_watch;
+  int turn_starts [2];     // MAP starts per port while turn_watch is set
+  int turn_lead;           // largest lead of one port over the other
 
   // RESET WINDOWS
   longint core_assert;
@@ -1202,6 +1205,10 @@ module prescot_dsf_tb;
     end
 
     rx_total[c] = total;
+    if (turn_watch && rx_kind[c] == KIND_MAP) begin
+      turn_starts[rx_port]++;
+      turn_lead = max_int(turn_lead, max_int(turn_starts[0] - turn_starts[1], turn_starts[1] - turn_starts[0]));
+    end
     count = total < PAYLOAD_BYTES - position ? total : PAYLOAD_BYTES - position;
     rx_append(c, position, count);
     if (count == total) frame_done(c);
@@ -2667,6 +2674,38 @@ module prescot_dsf_tb;
 
     // ADMISSION BESIDE A RELEASE
     admit_release_case(9);
+
+    // MAP TURNS BETWEEN THE PORTS
+    map_turn_case();
+  endtask
+
+  // Every channel of both ports has data and the same short MAPs waiting, so both
+  // engine threads want the MAP read token for most of their packets. The threads
+  // take turns, so the MAPs started on one port never run ahead of those on the
+  // other port by more than one message (eight channels).
+  task automatic map_turn_case();
+    feeder_channels = 16'hFFFF;
+    feeder_min = 60;
+    feeder_max = 300;
+    feeder_backlog = 600;
+    feeder_on = 1'b1;
+    wait_cycles(3000);
+    turn_starts = '{0, 0};
+    turn_lead = 0;
+    turn_watch = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      while (map_queue.size() >= 2) @(posedge clk_core);
+      send_map(find_map(20, 40), 16'hFFFF);
+    end
+    wait_map_idle(20000);
+    feeder_on = 1'b0;
+    wait_drained(40000, "MAP turns");
+    turn_watch = 1'b0;
+    $display("MAP turns: %0d and %0d MAPs started on ports 0 and 1, largest lead %0d", turn_starts[0], turn_starts[1],
+             turn_lead);
+    if (turn_starts[0] != 64 || turn_starts[1] != 64)
+      fail($sformatf("MAP turns: %0d and %0d MAPs started, 64 expected on each port", turn_starts[0], turn_starts[1]));
+    if (turn_lead > 8) fail($sformatf("MAP turns: one port ran %0d MAPs ahead of the other", turn_lead));
   endtask
 
   // A MAP that arrives while a packet of its channel is being built stops the

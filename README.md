@@ -110,9 +110,8 @@ Open:
   passes. The own clock check reads slew only where the SDC sets a clock-path
   limit, and the SDC sets none, so the slew measurement at every SRAM clock pin
   that R7 plans is not made by `make signoff`.
-- Three mutants survive that a port could show (slot 1's busy flag toward the
-  MAP table, the token's last holder in the owed-turn rule, the descriptor drop
-  pop), besides two that no port can show. The bars are met.
+- Four mutants survive, none of which a port can show (review table, test
+  status). The bars are met.
 - `review` seed 6 (a data channel passed over for 26 packet slots while
   MAP-class picks go first) is a listed weakness of the port scheduler, and
   the MAP token's fairness depends on the ports' slot alignment (review table,
