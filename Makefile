@@ -109,10 +109,14 @@ $(PNR)/5_5_shift.odb: $(PNR)/5_4_hold.odb flow/prescot_dsf/eco.tcl constraints/s
 	$(call run_stage,5_5_extract,ECO_STEP=extract_shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 	$(call run_stage,5_5_shift,ECO_STEP=shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 
-# Delay buffers ahead of the latest clk_core sinks, removed on the shift round's wires
-$(PNR)/5_6_clock.odb: $(PNR)/5_5_shift.odb flow/prescot_dsf/eco.tcl flow/lib/clock.tcl
+# Delay buffers ahead of the latest clk_core sinks, removed on the shift round's wires,
+# then the divided trees' scan clock delay and shift hold on the new wires
+$(PNR)/5_6_clock.odb: $(PNR)/5_5_shift.odb flow/prescot_dsf/eco.tcl flow/lib/clock.tcl constraints/shift.sdc
 	$(call run_stage,5_6_extract,ECO_STEP=extract_clock openroad -no_init -exit flow/prescot_dsf/eco.tcl)
-	$(call run_stage,5_6_clock,ECO_STEP=clock openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_6_trim,ECO_STEP=clock openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_6_extract_trim,ECO_STEP=extract_trim openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_6_extract_fast,ECO_STEP=extract_trim_fast openroad -no_init -exit flow/prescot_dsf/eco.tcl)
+	$(call run_stage,5_6_clock,ECO_STEP=clock_shift openroad -no_init -exit flow/prescot_dsf/eco.tcl)
 
 # ECO=0 takes the routed database to the final stage without the ECO rounds.
 ECO ?= 1

@@ -776,6 +776,15 @@ proc flow_sink_delay_buffers {pin_name} {
   return $found
 }
 
+# Distance in microns from a cell's output to a pin
+proc flow_pin_distance {driver iterm} {
+  lassign [flow_iterm_center [$driver getFirstOutput]] driver_x driver_y
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [flow_um [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+}
+
 # The tree builder pads whole branches with delay buffers, and on the routed
 # banks 2 and 3 that put their macros and capture registers 0.5 ns behind the
 # median sink. The delay buffers ahead of the latest data sink are bypassed,
@@ -834,4 +843,184 @@ proc flow_trim_late_delays {clock corner} {
   puts [format "clock trim: %s, %d delay buffers removed, spread %.3f ns, was %.3f ns" \
     $clock [llength $removed] [expr {($latest - $earliest) * 1e9}] [expr {$first_spread * 1e9}]]
   return $removed
+}
+
+# The tree builder can hang an SRAM clock pin on a delay buffer beside
+# another bank, across the channel between the bank rows (bank 6: 435 um from
+# its buffer, 280 ps of slew at the slow corner), and the delay trim leaves
+# bank 2 so when it bypasses the buffer beside its pin (323 ps). The SRAM
+# input hold is budgeted at 0.2 ns of clock slew or less. Such a pin gets a
+# copy of its buffer beside it, on the buffer's input net, so the long wire
+# ends at a buffer input and the pin keeps about the same arrival. A buffer
+# with no load but antenna diodes left is moved instead, and a pin behind any
+# other driver gets a buffer of its own.
+proc flow_buffer_macro_clock_pins {reach buffer_cell} {
+  set block [ord::get_db_block]
+  set gap [ord::microns_to_dbu 2.0]
+  set height [ord::microns_to_dbu $::row_height]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [flow_net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set distance [flow_pin_distance $driver $iterm]
+      if {$distance <= $reach} {
+        continue
+      }
+
+      # Beside the pin, outside the macro's nearest edge
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set macro [$inst getBBox]
+      set edges [list \
+        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap - $height}]] \
+        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]] \
+        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap - $height}] $y] \
+        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+
+      set others 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && $load ne $iterm && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          incr others
+        }
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] \
+          -load_pins [list [sta::find_pin $pin_name]] -location [list [flow_um $x] [flow_um $y]] \
+          -buffer_name clock_macro_$index -net_name clock_macro_net_$index]
+        [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet] setSigType CLOCK
+        set action "behind clock_macro_$index"
+        incr index
+      } elseif {!$others && [$driver getPlacementStatus] eq "PLACED"} {
+        $driver setLocation $x $y
+        set action "[$driver getName] moved beside it"
+      } else {
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_macro_$index]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block clock_macro_net_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[flow_inst_input $driver] getNet]
+        [$copy findITerm X] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        set action "behind clock_macro_$index"
+        incr index
+      }
+      puts [format "clock macro pin: %s %.0f um from %s, %s" $pin_name $distance [$driver getName] $action]
+    }
+  }
+  global_connect
+}
+
+# In shift mode the divided trees start at scan_clock_delay, which stands in
+# for the dividers' clock-to-output. After the routed rounds it fell short on
+# the slow corner (clk_core sinks 0.127 ns later in shift than in function,
+# clk_half sinks 0.041 ns), and the earliest clk_half register came 0.602 ns
+# before the latest clk_core one. Buffers are added behind the delay cell,
+# one at a time and of the kind that narrows the shift-mode spread most,
+# until none narrows it. Only the divided muxes' scan inputs see that net,
+# and they are selected with scan_mode high, so functional timing stays.
+proc flow_delay_scan_clocks {corner buffer_cells} {
+  set block [ord::get_db_block]
+  set delay [$block findInst scan_clock_delay]
+  if {$delay eq "NULL"} {
+    flow_fail "no scan_clock_delay cell in the tree"
+  }
+  set delayed_name [[[$delay getFirstOutput] getNet] getName]
+  lassign [$delay getLocation] x y
+  set location [list [flow_um $x] [expr {[flow_um $y] - $::row_height}]]
+  set divided_pins {}
+  foreach iterm [[$block findNet $delayed_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set divided_pins [dict merge $divided_pins [flow_tree_sinks [[[$iterm getInst] getFirstOutput] getNet]]]
+    }
+  }
+
+  # Without generated clocks the dividers count as data sinks, so the pins
+  # beside the delay cell's input are left out by name, as the clock check
+  # does. The delay cell's output net is estimated from the start, since each
+  # try below estimates it again in place of its extracted wire.
+  set divider_pins {}
+  foreach iterm [[[flow_inst_input $delay] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $delay} {
+      dict set divider_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+  set ::flow_scan_divider_pins $divider_pins
+  est::estimate_parasitic_net [sta::find_net $delayed_name]
+
+  set first [flow_scan_spread $corner $divided_pins]
+  set best [lindex $first 0]
+  set added {}
+  while {[llength $added] < 4} {
+    set choice ""
+    foreach cell $buffer_cells {
+      set inst [flow_insert_scan_clock_buffer $cell $delayed_name $location [llength $added]]
+      set spread [lindex [flow_scan_spread $corner $divided_pins] 0]
+      puts [format "scan clock delay: %s behind %s gives shift spread %.3f ns" $cell $delayed_name [expr {$spread * 1e9}]]
+      flow_bypass_buffer $inst
+      est::estimate_parasitic_net [sta::find_net $delayed_name]
+      if {$spread < $best - 1e-12} {
+        set best $spread
+        set choice $cell
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    flow_insert_scan_clock_buffer $choice $delayed_name $location [llength $added]
+    lappend added $choice
+  }
+
+  set last [flow_scan_spread $corner $divided_pins]
+  puts [format "scan clock delay: %s added, shift spread %.3f ns, was %.3f ns" \
+    [expr {[llength $added] ? [join $added {, }] : "nothing"}] [expr {[lindex $last 0] * 1e9}] [expr {[lindex $first 0] * 1e9}]]
+  foreach {label values} [list before [lrange $first 1 end] after [lrange $last 1 end]] {
+    puts [format "scan clock delay %s: root tree %.3f to %.3f ns, divided trees %.3f to %.3f ns" $label \
+      {*}[lmap value $values { expr {$value * 1e9} }]]
+  }
+  return $added
+}
+
+proc flow_insert_scan_clock_buffer {cell net_name location index} {
+  set name scan_clock_buffer_$index
+  set buffer [insert_buffer -buffer_cell $cell -net [sta::find_net $net_name] -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  set output [[$inst getFirstOutput] getNet]
+  $output setSigType CLOCK
+  foreach net [list $net_name [$output getName]] {
+    est::estimate_parasitic_net [sta::find_net $net]
+  }
+  return $inst
+}
+
+# Shift-mode spread of the scan_clk data sinks, then the earliest and latest
+# arrival of the root tree and of the divided trees
+proc flow_scan_spread {corner divided_pins} {
+  set bounds {1e9 -1e9 1e9 -1e9}
+  foreach {pin arrival} [dict get [flow_data_sinks $corner] scan_clk] {
+    if {[dict exists $::flow_scan_divider_pins $pin]} {
+      continue
+    }
+    set index [expr {[dict exists $divided_pins $pin] ? 2 : 0}]
+    lset bounds $index [expr {min([lindex $bounds $index], $arrival)}]
+    lset bounds [expr {$index + 1}] [expr {max([lindex $bounds [expr {$index + 1}]], $arrival)}]
+  }
+  lassign $bounds root_low root_high divided_low divided_high
+  set spread [expr {max($root_high, $divided_high) - min($root_low, $divided_low)}]
+  return [list $spread {*}$bounds]
 }

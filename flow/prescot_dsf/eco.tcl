@@ -87,7 +87,7 @@ proc flow_eco_start {} {
 # nominal, and sign-off times the slow corner with their capacitance times
 # 1.12 and the fast corner with 0.88, so the SPEF is scaled alike.
 set extraction {extract {5_route slow 1.12} extract_fast {5_3_eco fast 0.88} extract_shift {5_4_hold fast 0.88} \
-  extract_clock {5_5_shift slow 1.12}}
+  extract_clock {5_5_shift slow 1.12} extract_trim {5_6_trim slow 1.12} extract_trim_fast {5_6_trim fast 0.88}}
 if {[dict exists $extraction $step]} {
   lassign [dict get $extraction $step] stage corner factor
   set corner_names $corner
@@ -231,6 +231,9 @@ if {$step eq "clock"} {
 
   # Leaves split by an SRAM
   flow_buffer_sinks_across_macros
+
+  # SRAM clock pins far from their driver
+  flow_buffer_macro_clock_pins 250 sg13g2_buf_8
   detailed_placement
 
   estimate_parasitics -placement
@@ -240,6 +243,36 @@ if {$step eq "clock"} {
   set_dont_touch [get_nets bank_wr_data*]
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.1
+  unset_dont_touch [get_nets bank_wr_data*]
+  detailed_placement
+  check_placement
+  flow_eco_reroute $pins_before 5_6_trim
+  flow_save 5_6_trim
+  exit
+}
+
+# SCAN CLOCK DELAY
+# The divided trees' scan clock is set against clk_core's on the slow corner,
+# and the shift hold that the change costs is repaired on the fast one, as in
+# the shift round. scan_clk is the only clock in shift, so both corners can
+# be loaded together.
+if {$step eq "clock_shift"} {
+  set corner_names {slow fast}
+  set shift_sdc constraints/shift.sdc
+  flow_load 5_6_trim $shift_sdc
+  flow_set_rc
+  set pins_before [flow_eco_start]
+  estimate_parasitics -placement
+  foreach corner $corner_names {
+    read_spef -corner $corner $::flow_dir/5_6_trim.$corner.spef
+  }
+  flow_read_sdc $shift_sdc
+  flow_report_timing 5_6_scan_before
+  flow_delay_scan_clocks slow {sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+  flow_read_sdc $shift_sdc
+  flow_report_timing 5_6_scan_delayed
+  set_dont_touch [get_nets bank_wr_data*]
+  repair_timing -hold -hold_margin 0.05
   unset_dont_touch [get_nets bank_wr_data*]
   detailed_placement
   check_placement

@@ -26,8 +26,9 @@ run --early` on the placed database. `.ci/run` calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with four
 ECO rounds on extracted parasitics (slow-corner repair, fast-corner hold,
-shift-mode hold, and the clk_core round, which trims delay buffers and
-mends clock leaves split by an SRAM), runs the sign-off
+shift-mode hold, and the clock round, which trims delay buffers, mends
+clock leaves split by an SRAM, buffers SRAM clock pins far from their driver
+and sets the divided trees' scan clock delay in shift), runs the sign-off
 command with `--record` (so runs/signoff.csv follows the latest full run) and
 the own scripts: clock insertion, skew and crossings at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation, the
