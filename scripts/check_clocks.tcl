@@ -36,6 +36,8 @@ set mode [setting MODE func]
 set insertion_limit [setting INSERTION_LIMIT 3.0]
 set skew_limit [setting SKEW_LIMIT 0.6]
 set crossing_limit [setting CROSSING_SKEW_LIMIT 0.5]
+# The SRAM input hold is budgeted at this A_CLK slew (design review, R7).
+set macro_slew_limit [setting MACRO_CLOCK_SLEW_LIMIT 0.2]
 
 # CORNERS ONE SESSION EACH
 # A generated clock's source latency mixes corners when several are loaded, so
@@ -475,7 +477,7 @@ foreach clock $clocks {
 # REPORT
 set line_format "  %-28s %9s %7s  %-6s %s"
 puts "clock check: corner $corner, mode $mode, parasitics $parasitics"
-puts "limits: insertion $insertion_limit ns, skew $skew_limit ns, between domains $crossing_limit ns"
+puts "limits: insertion $insertion_limit ns, skew $skew_limit ns, between domains $crossing_limit ns, SRAM clock-pin slew $macro_slew_limit ns"
 foreach clock $clocks {
   set clock_object [sta::find_clock $clock]
   set source_names [lmap pin [get_property $clock_object sources] { get_full_name $pin }]
@@ -558,6 +560,29 @@ foreach clock $clocks {
         puts [format $line_format "crossing from $launch_clock" [ns $worst] $crossing_limit [judge [expr {$worst <= $crossing_limit * 1e-9}]] "$where ($pair_count pairs)"]
       }
     }
+  }
+
+  # SRAM CLOCK PINS
+  set macro_pins {}
+  foreach name $names {
+    if {[dict get $sinks $name kind] eq "macro"} {
+      lappend macro_pins $name
+    }
+  }
+  if {[llength $macro_pins]} {
+    set worst 0.0
+    set over 0
+    foreach name $macro_pins {
+      set slew [pin_slew [sta::find_pin $name]]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+      if {$slew > $macro_slew_limit * 1e-9} {
+        incr over
+      }
+    }
+    puts [format $line_format "SRAM clock-pin slew" [ns $worst] $macro_slew_limit [judge [expr {$over == 0}]] "$worst_pin ([llength $macro_pins] pins, $over over)"]
   }
 
   if {[dict exists $clock_slew_limits $clock]} {
