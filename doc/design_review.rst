@@ -381,10 +381,10 @@ loaded: a word is pushed at most every other cycle and the head waits at most
 one cycle for its bank, so two entries would serve. The entry stays in the RTL
 until the queue is resized, and is excluded from coverage with that reason.
 
-R7 is covered by sign-off hold at every corner, which passes with the delivered
-slews. The clock slew measurement at every SRAM clock pin is not made by the own
-clock check, because that check reads slew only under an SDC clock-path limit and
-the SDC sets none. A reading of the record 18 database gave 33 to 157 ps at the
-slow corner on eight of the ten macros, and 323 and 280 ps on banks 2 and 6. In
-record 19 nine macros see 33 to 41 ps and bank 2 sees 257 ps, above the 0.2 ns at
-which the hold budget was set.
+R7 is covered by sign-off hold at every corner, and the own clock check now
+holds the slew at every SRAM clock pin to 0.2 ns, the A_CLK slew at which the
+hold budget was set. Record 18 had 323 and 280 ps on banks 2 and 6 and record
+19 had 257 ps on bank 2 (the check reads 0.232 ns there with its own
+extraction), each on a long wire from a delay buffer beside another bank. The
+clock round now buffers SRAM clock pins far from their driver, and in record 20
+every SRAM clock pin sees at most 42.5 ps at the slow corner.

@@ -9,7 +9,7 @@ packs the result into 188-byte MPEG-TS packets for 16 QAM channels on two ports.
 one flat level in IHP SG13G2 with about 31,000 cells and ten SRAM macros, clocked by
 clk_core at 122.88 MHz and two clocks divided from it.
 
-We keep one level. Flat timing across levels therefore does not apply. The
+The block is kept as one level. Flat timing across levels therefore does not apply. The
 reference model ``model/dsf_model.py`` follows this document and produces the
 frames, packets and constants that the testbench checks against.
 

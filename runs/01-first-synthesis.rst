@@ -3,7 +3,7 @@ First synthesis and staging depth
 
 The first synthesis of the full RTL ran with ``make synth`` (Yosys with
 ``read_slang``, flat, delay-oriented ABC mapping at 8.138 ns on the slow
-library, SRAMs and kit cells as black boxes). We then synthesized the same RTL
+library, SRAMs and kit cells as black boxes). The same RTL was then synthesized
 with ``STAGE_DEPTH`` at 4 and 16 in a scratch copy of the package, to see how
 far the staging depth moves the size.
 

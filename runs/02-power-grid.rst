@@ -21,7 +21,7 @@ TopMetal1 straps above them, and the grid generator then treats every stretch
 of rails between the macros as a channel that the Metal5 layer should have
 reached.
 
-We dropped the Metal5 straps over the cells. The rails take stacked vias from
+The Metal5 straps over the cells were dropped. The rails take stacked vias from
 TopMetal1 at every crossing, Metal5 straps at a 20 um pitch cross every macro
 and reach its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and
 Metal5 elsewhere is left to signals.

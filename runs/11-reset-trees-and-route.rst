@@ -13,7 +13,7 @@ gcells of no capacity::
     Total   1921120  548659   28.56%  11 / 5 / 1405
     FLOW FAIL: global route overflows on 1405 gcells
 
-We took the adjustments to 0.5, 0.3, 0.1 and 0.05 on Metal2 to Metal5.
+The adjustments were taken to 0.5, 0.3, 0.1 and 0.05 on Metal2 to Metal5.
 Global route then finished with no overflow in 75 s (637 s before), and the
 detailed router converged to no violations (19,315, 4,190, 3,485, 48, 0), in
 46 minutes on 4 threads.

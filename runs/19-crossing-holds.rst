@@ -12,7 +12,7 @@ has changed. The two readings then lined up the ports' packet slots one
 clk_core cycle apart, and in that alignment the MAP token missed a channel's
 owed turn.
 
-We traced the fan-in of every divided-clock register in the Yosys reading
+The fan-in of every divided-clock register in the Yosys reading was traced
 back to clk_core flops. Twenty-five registers feed the divided domains. The
 splice's read requests and bit clears already change only between clk_half
 edges. The rest now pass through ``dsf_cross_hold``, which shows the live

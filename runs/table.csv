@@ -22,3 +22,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 17,clean-checkout make signoff of 0a68c5a (all four ECO rounds; figures equal record 16's),0.314,0.000,0.039,0,0,974959,51468,17-clean-release.rst
 18,clean-checkout make signoff of 49bc845 with the across-macro leaf step; signoff --record again from 5f4be57 on the same build,0.319,0.000,0.024,0,0,975322,51476,18-clock-leaves-across-macros.rst
 19,clean-checkout make signoff of c39a38d (crossing holds; SIGNOFF PASS; own clock check misses scan_clk skew in shift at slow by 2 ps),0.131,0.000,0.050,0,0,983183,52068,19-crossing-holds.rst
+20,assembled: record 19 build to 5_5_shift then make final of e8fcfca (SRAM clock-pin buffers and scan clock delay in the clock round); sign-off cut off by a machine shutdown before drc and the verdict; figures lost with the build,,,,,,,,20-scan-clock-delay.rst
