@@ -355,7 +355,8 @@ saturated ports, dropped ``workload`` to 48 cycles a packet, stalled the MAP
 stream, or passed ``resets`` in one ordering and failed it in the other.
 
 Mutants are now drawn on the project's run list. Record 19 caught 26 of 30
-and 18 of 20 control mutants. A case at the end of ``maps`` now saturates every
+and 18 of 20 control mutants, and record 21, with the case below, 28 of 30
+and 18 of 20. A case at the end of ``maps`` now saturates every
 channel of both ports with data and sends eight short MAPs to all 16 channels:
 each port must start 64 MAPs, and neither may run more than one message (eight
 starts) ahead of the other, since the ports take turns at the token. It catches
@@ -387,4 +388,6 @@ hold budget was set. Record 18 had 323 and 280 ps on banks 2 and 6 and record
 19 had 257 ps on bank 2 (the check reads 0.232 ns there with its own
 extraction), each on a long wire from a delay buffer beside another bank. The
 clock round now buffers SRAM clock pins far from their driver, and in record 20
-every SRAM clock pin sees at most 42.5 ps at the slow corner.
+every SRAM clock pin sees at most 42.5 ps at the slow corner (sign-off's
+parasitics). In record 21, a clean-checkout run of that flow, the own check
+reads at most 0.041 ns at slow.

@@ -23,3 +23,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 18,clean-checkout make signoff of 49bc845 with the across-macro leaf step; signoff --record again from 5f4be57 on the same build,0.319,0.000,0.024,0,0,975322,51476,18-clock-leaves-across-macros.rst
 19,clean-checkout make signoff of c39a38d (crossing holds; SIGNOFF PASS; own clock check misses scan_clk skew in shift at slow by 2 ps),0.131,0.000,0.050,0,0,983183,52068,19-crossing-holds.rst
 20,assembled: record 19 build to 5_5_shift then make final of e8fcfca (SRAM clock-pin buffers and scan clock delay in the clock round); sign-off cut off by a machine shutdown before drc and the verdict; figures lost with the build,,,,,,,,20-scan-clock-delay.rst
+21,clean-checkout make signoff of ab53947 (scan clock delay and SRAM clock-pin buffers in the clock round; SIGNOFF PASS; every own check passes),0.131,0.000,0.050,0,0,983285,52072,21-clean-release.rst

@@ -34,7 +34,8 @@ the own scripts: clock insertion, skew and crossings at every corner and mode,
 the scan shift simulation of the final netlist, the four-state simulation, the
 divided clocks' first rise, the stamp-to-pin latency, the floorplan, pin,
 layer and scan check of the final database, and the TopMetal2 check. It takes
-about two hours on 8 threads (129 minutes in record 19). `make views` writes
+two to five hours on 8 threads (129 minutes in record 19; 278 minutes in
+record 21, on a machine that also ran two CI passes during the first half). `make views` writes
 the hand-off views (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC of
 both modes). The block is one level, so flat timing across levels does not
 apply.
@@ -47,38 +48,40 @@ platform files of OpenROAD-flow-scripts under `$FLOW_HOME` where they lie.
 
 ## Targets and results
 
-Layout, sign-off and own-check figures are from record 19: one clean-checkout
-`make signoff` of commit c39a38d (synthesis through the four ECO rounds, the
-GDS, sign-off and the own checks). Sign-off passes (SIGNOFF PASS, 28 checks);
-the own clock check misses one item, so the target exits with an error.
+Layout, sign-off and own-check figures are from record 21: one clean-checkout
+`make signoff` of commit ab53947 (synthesis through the four ECO rounds, the
+GDS, sign-off and the own checks). Sign-off passes (SIGNOFF PASS, 28 checks),
+every own check passes and the target exits 0. Bench figures are of the same
+run's `bench` check; the RTL is that of record 19 (commit c39a38d).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (19) | met |
-| SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (19) | met |
-| SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (19) | met |
-| divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (19) | met |
-| setup, slow corner, 5% OCV | 0 ns | +0.131 ns | 19 | met |
-| hold, every corner and mode | 0 ns | +0.050 ns (func and shift, fast) | 19 | met |
-| recovery and removal | 0 ns | met at every corner | 19 | met |
-| insertion delay | 3.0 ns | 2.70 ns (scan_clk, slow), 2.59 ns (clk_half, slow) | 19, own clock check | met |
-| skew within a domain | 0.6 ns | 0.442 ns clk_core, 0.532 ns clk_half (slow); 0.602 ns scan_clk (shift, slow) | 19, own clock check | missed in shift by 2 ps |
-| skew between domains at crossings | 0.5 ns | 0.429 ns (clk_half to clk_core, slow) | 19, own clock check | met |
-| port skew at port registers | sign-off's | 0.31 ns, met | 19, `clocks` | met |
-| clock pin slew, typical | 150 ps | 59.0 ps | 19, `clocks` | met |
-| uncertainty, derates, port budgets, drivers, loads | specification | as specified | 19, `sdc` | met |
-| no false paths or clock groups among the three clocks | none | none | 19, `exceptions` | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | none over | 19, `electrical` | met |
-| outline | about 2:1, long edges north and south | 2736.0 x 1368.4 um core | 19, `size` and floorplan check | met |
-| starting utilization | 53% | 53.0% (61.6% placed and routed) | 14, 19 | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 19, `routing` and own checks | met |
-| static IR drop | 3% per rail | 0.37% (ideal supplies at the TopMetal1 pins) | 19, `ir` | met |
-| power, workload | none | 39.5 mW | 19, `power` | measured |
-| DRC, LVS, antennas | clean | clean (0 DRC violations) | 19 | met |
-| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | 19, `coverage` | met |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | 19, `mutants` | met |
-| bench on the netlists | every run | every run passes on both netlists | 19, `gatesim` | met |
-| planned size | about 31,000 cells | 34,327 logic cells, 42,858 synthesized, 52,068 placed and routed | 19 | nearest depth chosen |
+| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (21) | met |
+| SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (21) | met |
+| SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (21) | met |
+| divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (21) | met |
+| setup, slow corner, 5% OCV | 0 ns | +0.131 ns | 21 | met |
+| hold, every corner and mode | 0 ns | +0.050 ns (func and shift, fast) | 21 | met |
+| recovery and removal | 0 ns | met at every corner | 21 | met |
+| insertion delay | 3.0 ns | 2.74 ns (scan_clk, shift, slow), 2.60 ns (clk_half, slow) | 21, own clock check | met |
+| skew within a domain | 0.6 ns | 0.442 ns clk_core, 0.532 ns clk_half (slow); 0.532 ns scan_clk (shift, slow) | 21, own clock check | met |
+| skew between domains at crossings | 0.5 ns | 0.424 ns (clk_half to clk_core, slow) | 21, own clock check | met |
+| SRAM clock-pin slew (review item R7) | 0.2 ns | 0.041 ns (bank 2, slow) | 21, own clock check | met |
+| port skew at port registers | sign-off's | 0.275 ns, met | 21, `clocks` | met |
+| clock pin slew, typical | 150 ps | 58.9 ps | 21, `clocks` | met |
+| uncertainty, derates, port budgets, drivers, loads | specification | as specified | 21, `sdc` | met |
+| no false paths or clock groups among the three clocks | none | none | 21, `exceptions` | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | none over | 21, `electrical` | met |
+| outline | about 2:1, long edges north and south | 2736.0 x 1368.4 um core | 21, `size` and floorplan check | met |
+| starting utilization | 53% | 53.0% (61.6% placed and routed) | 21 | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 21, `routing` and own checks | met |
+| static IR drop | 3% per rail | 0.37% (ideal supplies at the TopMetal1 pins) | 21, `ir` | met |
+| power, workload | none | 39.6 mW | 21, `power` | measured |
+| DRC, LVS, antennas | clean | clean (0 DRC violations) | 21 | met |
+| coverage | 90% lines and branches | 99.9% lines, 99.9% branches | 21, `coverage` | met |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 21, `mutants` | met |
+| bench on the netlists | every run | every run passes on both netlists | 21, `gatesim` | met |
+| planned size | about 31,000 cells | 34,327 logic cells, 42,858 synthesized, 52,072 placed and routed | 21 | nearest depth chosen |
 
 ## Closed and open
 
@@ -90,27 +93,17 @@ constraints for both modes; the flow from synthesis to GDS with scan chains,
 reset trees, clock trees, wire parasitics fitted to extraction and four ECO
 rounds on extracted parasitics; the hand-off views; the own checks, each with
 a fault test; full sign-off of the routed design in both modes at every
-corner, SIGNOFF PASS with every check met, from one clean-checkout `make
-signoff` (record 19). Since record 19 the bench runs the same on the RTL, on
-the RTL as Yosys reads it and on both netlists: every clk_core signal that a
+corner, SIGNOFF PASS with every check met and every own check passing, from
+one clean-checkout `make signoff` (record 21; record 19 passed sign-off and
+missed the scan_clk skew item of the own clock check by 2 ps, which the clock
+round's scan clock delay step of record 20 mends). Since record 19 the bench
+runs the same on the RTL, on the RTL as Yosys reads it and on both netlists:
+every clk_core signal that a
 divided-clock register samples is held across that clock's edge, so a
 zero-delay netlist captures the data that silicon does (review item R6).
 
 Open:
 
-- The own clock check misses one item in record 19: scan_clk skew in shift
-  mode at the slow corner is 0.602 ns against 0.6 (a clk_core register at
-  2.704 ns, a clk_half register at 2.102 ns). In shift the clk_core sinks move
-  0.127 ns later than in functional mode and the clk_half sinks 0.041 ns, so
-  the scan clock delay cell that stands in for the divider's clock-to-output
-  is about 0.09 ns short on this tree. Every functional-mode item passes at
-  every corner, and shift passes at typical and fast.
-- The clock pin of SRAM bank 2 sees 257 ps of slew at the slow corner (204 ps
-  at typical) in record 19, where review item R7 budgeted the SRAM input hold
-  at an A_CLK slew of 0.2 ns or less. Sign-off's hold, which reads that slew,
-  passes. The own clock check reads slew only where the SDC sets a clock-path
-  limit, and the SDC sets none, so the slew measurement at every SRAM clock pin
-  that R7 plans is not made by `make signoff`.
 - Four mutants survive, none of which a port can show (review table, test
   status). The bars are met.
 - `review` seed 6 (a data channel passed over for 26 packet slots while
