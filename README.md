@@ -98,9 +98,9 @@ one clean-checkout `make signoff` (record 21; record 19 passed sign-off and
 missed the scan_clk skew item of the own clock check by 2 ps, which the clock
 round's scan clock delay step of record 20 mends). Since record 19 the bench
 runs the same on the RTL, on the RTL as Yosys reads it and on both netlists:
-every clk_core signal that a
-divided-clock register samples is held across that clock's edge, so a
-zero-delay netlist captures the data that silicon does (review item R6).
+every clk_core signal that a divided-clock register samples is held across
+that clock's edge, so a zero-delay netlist captures the data that silicon
+does (review item R6).
 
 Open:
 
