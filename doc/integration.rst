@@ -94,10 +94,13 @@ read-back has a fault test that must fail on a damaged copy:
      - a net's section removed, a cell renamed
    * - Liberty
      - one input and one output of every interface at each corner under one instance
-       of the abstract, timed at the divided period, ordered fast < typ < slow, and no
+       of the abstract, timed at the divided period; clock-to-output arcs ordered
+       fast < typ < slow, setup and hold arcs each running one way over the corners
+       with typ between, and the setup and hold window ordered fast < typ < slow; no
        signal port without arcs beyond the eleven named below
-     - arcs swapped between corners, arcs of one port removed, the clock tree path
-       removed
+     - output arcs swapped between slow and fast, input arcs swapped between slow and
+       fast, typical input arcs replaced by the slow ones, arcs of one port removed,
+       the clock tree path removed
    * - SDC
      - the worst slack of every port's paths on the final netlist with sign-off's slow
        and fast SPEF, against the project constraints, within 2% of the period

@@ -30,8 +30,8 @@ if {$step eq "abstract"} {
 # TIMING MODEL CHECK
 # The model of each corner is read back under one instance of the abstract.
 # One input and one output of every interface must have their arcs from
-# clk_core in every model, growing in size from fast to typ to slow, and the
-# top must time them over their own clock's period.
+# clk_core in every model, ordered by corner as below, and the top must time
+# them over their own clock's period.
 if {$step eq "check"} {
   read_lef $tech_lef
   read_lef $views_dir/$design.lef
@@ -156,15 +156,42 @@ if {$step eq "check"} {
       }
       foreach corner $view_corners delay $delays {
         puts [format "views: %-4s %-15s clk_core -> %-14s %7.3f ns" $corner $label $port $delay]
-        set corner_delay($corner) [expr {abs($delay)}]
-        set corner_sign($corner) [expr {$delay < 0}]
+        set arc_value($label,$corner) $delay
       }
-      if {!($corner_delay(fast) < $corner_delay(typ) && $corner_delay(typ) < $corner_delay(slow))
-          || $corner_sign(fast) != $corner_sign(typ) || $corner_sign(typ) != $corner_sign(slow)} {
-        puts "views: FAIL $label arc of $port is not ordered fast < typ < slow"
+      # A clock-to-output arc is a sum of delays, clock tree, register and
+      # output path, so it grows from fast to typ to slow. A setup or hold arc
+      # is a difference, data path against the clock tree to the capturing
+      # register, and the views take the same nominal parasitics at every
+      # corner while only the cells' delays scale, so its sign may change
+      # between corners: it must run one way from fast over typ to slow,
+      # with typ between the two.
+      set fast $arc_value($label,fast)
+      set typ $arc_value($label,typ)
+      set slow $arc_value($label,slow)
+      if {$label eq "clock-to-output"} {
+        if {!(0 < $fast && $fast < $typ && $typ < $slow)} {
+          puts "views: FAIL $label arc of $port is not ordered fast < typ < slow"
+          incr failed
+        }
+      } elseif {!(($fast < $typ && $typ < $slow) || ($fast > $typ && $typ > $slow))} {
+        puts "views: FAIL $label arc of $port does not run one way from fast over typ to slow"
         incr failed
       }
     }
+    # The window in which an input must be held, setup plus hold, is a sum:
+    # the register's setup and hold times and the spread of the data and
+    # clock paths. It grows from fast to typ to slow.
+    if {$direction eq "input" && [info exists arc_value(setup,slow)] && [info exists arc_value(hold,slow)]} {
+      foreach corner $view_corners {
+        set window($corner) [expr {$arc_value(setup,$corner) + $arc_value(hold,$corner)}]
+        puts [format "views: %-4s %-15s clk_core -> %-14s %7.3f ns" $corner window $port $window($corner)]
+      }
+      if {!(0 < $window(fast) && $window(fast) < $window(typ) && $window(typ) < $window(slow))} {
+        puts "views: FAIL setup and hold window of $port is not ordered fast < typ < slow"
+        incr failed
+      }
+    }
+    array unset arc_value
   }
 
   # TIMING AT THE TOP

@@ -65,6 +65,30 @@ save(sys.argv[1], texts)
 "
 run_check swapped "clock-to-output arc of axil_rdata[0] is not ordered fast < typ < slow"
 
+# INPUT ARCS OF SLOW AND FAST SWAPPED
+# The setup and hold arcs of map_valid are exchanged between the slow and fast
+# models. Each arc still runs one way over the corners, and the setup and hold
+# window shrinks from fast to slow.
+damage window "$PIN
+texts = models(sys.argv[1])
+slow, fast = pin(texts['slow'], 'map_valid'), pin(texts['fast'], 'map_valid')
+texts['slow'] = texts['slow'][:slow.start()] + fast.group(0) + texts['slow'][slow.end():]
+texts['fast'] = texts['fast'][:fast.start()] + slow.group(0) + texts['fast'][fast.end():]
+save(sys.argv[1], texts)
+"
+run_check window "setup and hold window of map_valid is not ordered fast < typ < slow"
+
+# TYPICAL INPUT ARCS FROM THE SLOW MODEL
+# The typical model gets the slow model's arcs of fwd_valid, as a typical view
+# written with the slow delays loaded would have them.
+damage typical "$PIN
+texts = models(sys.argv[1])
+slow, typ = pin(texts['slow'], 'fwd_valid'), pin(texts['typ'], 'fwd_valid')
+texts['typ'] = texts['typ'][:typ.start()] + slow.group(0) + texts['typ'][typ.end():]
+save(sys.argv[1], texts)
+"
+run_check typical "setup arc of fwd_valid does not run one way from fast over typ to slow"
+
 # ARC REMOVED FROM A SAMPLED PORT
 # The typical model loses the setup and hold arcs of ts1_credit[0].
 damage sampled "$PIN
