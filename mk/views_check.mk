@@ -31,3 +31,8 @@ PICTURE ?= runs/layout.png
 
 picture: $(FINAL)/$(DESIGN).odb
 	klayout -zz -rd layout_def=$(FINAL)/$(DESIGN).def -rd out=$(PICTURE) -r flow/prescot_dsf/picture.py
+
+# CELLS BY CLASS
+.PHONY: report-cells
+report-cells: $(FINAL)/$(DESIGN).odb
+	CELLS_DB=$(FINAL)/$(DESIGN).odb openroad -no_init -exit scripts/report_cells.tcl
