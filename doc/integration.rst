@@ -8,11 +8,11 @@ clk_quarter from it inside the block. scan_clk replaces all three in scan shift.
 supplies enter on TopMetal1 straps, and TopMetal2 is left to the chip.
 
 The figures in these notes name the run that gave them. The clock, supply, IR-drop,
-power and scan figures are of record 21, the clean-checkout ``make signoff`` of commit
-ab53947, which gave SIGNOFF PASS with all of the project's checks passing, on the RTL
-before the write queue was resized and the pins ordered. The pin figures are of record
-24, the layout of the frozen RTL. Figures that rest on an abstract SRAM model are marked
-as estimates.
+power and scan figures are of record 25, the clean-checkout ``make signoff RELEASE=1`` of
+commit 05338c2 (release 1.0), which gave SIGNOFF PASS with every own check and every view
+read-back passing. The pin figures are of record 24, whose layout is the same up to the
+last ECO round, which moved no pin. Figures that rest on an abstract SRAM model are
+marked as estimates.
 
 Hand-off views
 ==============
@@ -29,7 +29,7 @@ Hand-off views
      - ``prescot_dsf.gds``
      - the final layout, streamed with the kit's standard-cell and SRAM GDS, with filler
        cells but no metal fill and no seal ring
-     - DRC clean (0 violations) and LVS clean in record 21, with the SRAMs checked as
+     - DRC clean (0 violations) and LVS clean in record 25, with the SRAMs checked as
        the kit's black boxes and density not checked. The SRAM bit-cell kit cells are
        empty, as they are in the kit's GDS.
    * - abstract LEF
@@ -161,7 +161,7 @@ Insertion delay is measured from the clock pin. For clk_half and clk_quarter it 
 the clk_core pin through the divider and the mux. The limit is 3.0 ns to every sink at
 slow, dividers included.
 
-.. list-table:: Insertion delay in ns, record 21
+.. list-table:: Insertion delay in ns, record 25
    :header-rows: 1
    :widths: 20 9 19 19 17 16
 
@@ -173,83 +173,82 @@ slow, dividers included.
      - skew in domain
    * - clk_core (func)
      - slow
-     - 0.395 to 0.400
-     - 1.364 to 1.974
-     - 2.577
-     - 0.442
+     - 0.407 to 0.410
+     - 1.435 to 2.063
+     - 2.629
+     - 0.534
    * - clk_core (func)
      - typ
-     - 0.249 to 0.254
-     - 0.905 to 1.296
-     - 1.765
-     - 0.354
+     - 0.257 to 0.260
+     - 0.967 to 1.364
+     - 1.795
+     - 0.409
    * - clk_core (func)
      - fast
-     - 0.168 to 0.172
-     - 0.645 to 0.927
-     - 1.317
-     - 0.327
+     - 0.175 to 0.178
+     - 0.702 to 0.971
+     - 1.342
+     - 0.350
    * - clk_half (func)
      - slow
-     - 1.073
-     - 1.742 to 2.079
-     - 2.598
-     - 0.532
+     - 1.096
+     - 1.784 to 2.056
+     - 2.613
+     - 0.299
    * - clk_half (func)
      - typ
-     - 0.677
-     - 1.115 to 1.335
-     - 1.708
-     - 0.387
+     - 0.694
+     - 1.162 to 1.329
+     - 1.695
+     - 0.211
    * - clk_half (func)
      - fast
-     - 0.445
-     - 0.754 to 0.920
-     - 1.186
-     - 0.292
+     - 0.459
+     - 0.801 to 0.910
+     - 1.160
+     - 0.151
    * - clk_quarter (func)
      - slow
-     - 1.094
+     - 1.133
      - none
-     - 2.312
-     - 0.131
+     - 2.535
+     - 0.073
    * - clk_quarter (func)
      - typ
-     - 0.693
+     - 0.719
      - none
-     - 1.538
-     - 0.119
+     - 1.662
+     - 0.055
    * - clk_quarter (func)
      - fast
-     - 0.457
+     - 0.475
      - none
-     - 1.090
-     - 0.113
+     - 1.160
+     - 0.046
    * - scan_clk (shift)
      - slow
-     - 0.522 to 0.527
-     - 1.491 to 2.216
-     - 2.736
-     - 0.532
+     - 0.529 to 0.533
+     - 1.558 to 2.186
+     - 2.751
+     - 0.534
    * - scan_clk (shift)
      - typ
-     - 0.324 to 0.329
-     - 0.980 to 1.409
-     - 1.840
-     - 0.445
+     - 0.330 to 0.333
+     - 1.039 to 1.436
+     - 1.868
+     - 0.409
    * - scan_clk (shift)
      - fast
-     - 0.222 to 0.226
-     - 0.700 to 0.984
-     - 1.371
-     - 0.413
+     - 0.227 to 0.230
+     - 0.755 to 1.023
+     - 1.394
+     - 0.379
 
-The clk_core tree reaches 6359 sinks (6269 registers, 9 macros, 78 clock gates and the 3
-divider flops), clk_half 1035 and clk_quarter 350. In shift, scan_clk reaches 7744 sinks.
-The earliest clk_quarter register sits at 2.181 ns at slow. The figures are those of the
-project's clock check (``make check-clocks``) in record 21, which extracts the final
-database with the nominal rules at each corner. The check was run again on record 21's
-final database and gave the same figures.
+The clk_core tree reaches 6280 sinks (6191 registers, 9 macros, 77 clock gates and the 3
+divider flops), clk_half 1035 and clk_quarter 350. In shift, scan_clk reaches 7665 sinks.
+The earliest clk_quarter register sits at 2.462 ns at slow. The figures are those of the
+project's clock check (``make check-clocks``) in record 25, the release run, which
+extracts the final database with the nominal rules at each corner.
 
 Divided clocks
 --------------
@@ -259,7 +258,7 @@ the first clk_core edge after ``rst_n`` is sampled high (E1). clk_half then rise
 E3, E5 and so on, and clk_quarter on E1, E5, E9. The fabric, scheduler and modulators
 divide the same PLL output, and their dividers start on the same edge when ``rst_n`` is
 released as given under Resets, so all downstream clocks of the chip stay in phase. The
-divided clocks do not leave the block. The first rise was shown in simulation in record 21
+divided clocks do not leave the block. The first rise was shown in simulation in record 25
 (``make check-divider``, Icarus and Verilator, 696 checks each).
 
 Timing at the boundary
@@ -364,7 +363,7 @@ drivers are sg13g2_buf_4 with 10 fF loads on the outputs. The domain resets are 
 by ``set_max_delay`` and reach only their synchronizers.
 
 .. list-table:: Clock latency from the pin to the reference registers, ns (mean over
-   each clock's registers), record 21
+   each clock's registers), record 25
    :header-rows: 1
    :widths: 16 20 16 16 16
 
@@ -375,111 +374,29 @@ by ``set_max_delay`` and reach only their synchronizers.
      - fast
    * - func
      - clk_core
-     - 2.209
-     - 1.422
-     - 0.978
+     - 2.259
+     - 1.462
+     - 1.011
    * - func
      - clk_half
-     - 2.262
-     - 1.425
-     - 0.949
+     - 2.370
+     - 1.499
+     - 1.002
    * - func
      - clk_quarter
-     - 2.146
-     - 1.369
-     - 0.924
+     - 2.410
+     - 1.530
+     - 1.031
    * - shift
      - scan_clk
-     - 2.332
-     - 1.490
-     - 1.025
-
-Pins
-====
-
-Each edge holds its interfaces in one ordered group, listed from the west end of the
-north and south edges and from the south end of the west and east edges, with every
-bus from bit 0 at that end. Pins are on Metal2 on the north and south edges and on
-Metal3 on the west and east edges. The floorplan check holds the order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - edge
-     - order from the west or south end
-   * - west
-     - ``fwd_desc``, ``fwd_data``, ``fwd_keep``, ``fwd_last``, ``fwd_valid``, ``fwd_ready``
-   * - east
-     - ``ts1_data``, ``ts1_valid``, ``ts1_sop``, ``ts1_channel``, ``ts1_credit``,
-       ``ts1_credit_ready``, then the same for ``ts0_``, so port 0 lies north of port 1
-   * - north
-     - the ``axil_`` channels (AW, W, B, AR, R), then ``scan_mode``, ``scan_clk``,
-       ``clk_core`` and ``rst_n``, then ``map_valid``, ``map_ready``, ``map_data``,
-       ``map_keep``, ``map_last``, then ``timestamp``
-   * - south
-     - ``rst_core_n``, ``rst_half_n``, ``rst_quarter_n``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-
-.. list-table:: Pin groups in record 24, um from the lower-left corner of the die
-   :header-rows: 1
-   :widths: 22 12 10 28 28
-
-   * - group
-     - edge
-     - pins
-     - x
-     - y
-   * - ``fwd_``
-     - west
-     - 87
-     - 0.36
-     - 1015.98 to 1196.58
-   * - ``ts1_``
-     - east
-     - 46
-     - 2755.80
-     - 967.68 to 1062.18
-   * - ``ts0_``
-     - east
-     - 46
-     - 2755.80
-     - 1064.28 to 1158.78
-   * - ``axil_``
-     - north
-     - 106
-     - 1065.12 to 1317.12
-     - 1390.68
-   * - clocks, ``rst_n``, ``scan_mode``
-     - north
-     - 4
-     - 1372.32 to 1379.52
-     - 1390.68
-   * - ``map_``
-     - north
-     - 39
-     - 1859.52 to 1950.72
-     - 1390.68
-   * - ``timestamp``
-     - north
-     - 32
-     - 1960.32 to 2034.72
-     - 1390.68
-   * - domain resets, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - 20
-     - 805.92 to 851.52
-     - 0.36
-
-The pin table, with every pin's centre, layer, clock and budget per mode, is written by
-``make views-pins`` (scripts/write_pin_table.tcl and write_pin_table.py) from the final
-database. A copy from record 24 stands beside these notes as
-``prescot_dsf_pins.csv``. It is generated, and its first line names the generator.
+     - 2.373
+     - 1.524
+     - 1.053
 
 Supplies
 ========
 
-.. list-table:: TopMetal1 supply pins, read from record 21's final database
+.. list-table:: TopMetal1 supply pins, read from record 25's abstract LEF
    :header-rows: 1
    :widths: 10 10 10 14 26 30
 
@@ -515,18 +432,18 @@ ring, and Metal5 carries no straps over the standard cells.
 
 The chip's grid must land on the TopMetal1 straps from TopMetal2 through TopVia2. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the top routes nothing
-over the block below TopMetal2. TopMetal2 holds no shape in the block (record 21), so the
+over the block below TopMetal2. TopMetal2 holds no shape in the block (record 25), so the
 chip's TopMetal2 may cross the block anywhere. There the kit's TM2.bR rule asks for 5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by side for more
 than 50 um, in power straps and rings too. The block's TopMetal2 check (``make
-check-tm2``) reads these values from the kit and in record 21 found the layer empty, with
+check-tm2``) reads these values from the kit and in record 25 found the layer empty, with
 0 shapes and 0 wide lines. On the chip's GDS, ``python3 scripts/check_tm2.py --chip
 GDS`` measures the spacing alone.
 
 IR drop and power
 -----------------
 
-.. list-table:: Static IR drop, record 21 (estimates)
+.. list-table:: Static IR drop, record 25 (estimates)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -535,15 +452,15 @@ IR drop and power
      - at 1.2 V
      - left to the chip
    * - VDD
-     - 0.375%
-     - 4.50 mV
-     - 2.63% (31.5 mV)
+     - 0.273%
+     - 3.27 mV
+     - 2.73% (32.7 mV)
    * - VSS
-     - 0.093%
-     - 1.12 mV
-     - 2.91% (34.9 mV)
+     - 0.145%
+     - 1.74 mV
+     - 2.85% (34.3 mV)
 
-The analysis is static, at 1.2 V with the workload's 39.6 mW, and holds each TopMetal1
+The analysis is static, at 1.2 V with the workload's 40.5 mW, and holds each TopMetal1
 pin shape (36 of VDD, 37 of VSS) at the ideal supply along its whole length. The 3% limit
 per rail covers the sum of the levels' drops. The block was signed off against the whole
 3% with ideal supplies at its pins, so its share is the measured drop. The chip's grid,
@@ -551,32 +468,32 @@ from the supply down to and along the block's straps, has the rest. The figures 
 estimates, because the SRAMs' internal grids are not in the analysis and the activity
 comes from a run without cell delays.
 
-.. list-table:: Power on the workload run, typ corner, func mode, record 21
+.. list-table:: Power on the workload run, typ corner, func mode, record 25
    :header-rows: 1
    :widths: 50 20
 
    * - part
      - mW
    * - internal
-     - 29.12
+     - 29.77
    * - switching
-     - 10.42
+     - 10.68
    * - leakage
      - 0.02
    * - total
-     - 39.56
+     - 40.47
    * - of which clock network
-     - 18.58
+     - 19.40
    * - of which sequential cells
-     - 13.75
+     - 13.69
    * - of which combinational cells
-     - 4.57
+     - 4.71
    * - of which SRAM macros
      - 2.66
 
 The activity is that of the bench's ``workload`` run (535 us of clk_core at 8.138 ns)
 without cell delays, so glitch power is left out. The total is a mean current of
-about 33 mA at 1.2 V.
+about 34 mA at 1.2 V.
 
 Scan
 ====
@@ -613,11 +530,11 @@ Shift leaves the pattern in the flops, so functional operation after scan starts
 ``rst_n``.
 
 Only shift is constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) was not
-timed in record 21, and no test patterns were generated for the block. The ten SRAMs are
+timed in record 25, and no test patterns were generated for the block. The ten SRAMs are
 outside the chains and their BIST ports are tied off, so the block gives no memory test
 access.
 
-.. list-table:: Scan chains, record 21
+.. list-table:: Scan chains, record 25
    :header-rows: 1
    :widths: 10 30 16 16 28
 
@@ -628,32 +545,32 @@ access.
      - clock trees
    * - 0 to 5
      - ``scan_in[i]``, ``scan_out[i]``
-     - 952 each
+     - 942 each, 943 in chains 1 and 5
      - 0
      - clk_core
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 952
+     - 942
      - 1
      - clk_core, clk_half
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 952
+     - 942
      - 1
      - clk_half, clk_quarter
 
-The chains hold 7616 of the 7625 registers: 6266 on clk_core, 1002 on clk_half and 348 on
-clk_quarter. The three divider flops and the six synchronizer stages of the domain resets
-stay out. The chains are stitched by location after global placement, ordered by clock
+The chains hold 7538 of the 7547 registers. The three divider flops and the six
+synchronizer stages of the domain resets stay out. The chains are stitched by location after global placement, ordered by clock
 tree, and cut at equal lengths. A lockup latch (sg13g2_dllrq_1) sits where a chain passes
 from one tree to the next. It is open while the launching flop's clock is low, so it
 passes the bit half a cycle late and holds it across the next rising edge, whatever the
 skew between the trees.
 
-In record 21 shift mode has +4.267 ns of setup slack at slow and +0.050 ns of hold slack
+In record 25 shift mode has +4.220 ns of setup slack at slow and +0.039 ns of hold slack
 at fast. The scan shift simulation of the final netlist (``make check-scan``) traces each
 chain from ``scan_in`` to ``scan_out`` and shifts a pattern through it. Each chain
-returned its 968 compared bits delayed by 952 edges.
+returned its compared bits (958, or 959 in chains 1 and 5) delayed by exactly its
+length.
 
 Resets
 ======
@@ -763,8 +680,11 @@ MAP token and slot alignment
    and each failed another run (the review table, Test status).
 
 Surviving mutants
-   Record 21 caught 28 of 30 mutants and 18 of 20 control mutants. The four survivors
-   change nothing that a port can show:
+   Record 25 caught 27 of 30 mutants and 18 of 20 control mutants (bars 85% and 70%).
+   Mutant 24 inverts scan_clk at the scan input of the clk_half mux. It would show at
+   the ports in scan mode, but no run of the sign-off bench toggles scan_clk, so it
+   survives, and the better test, a scan-mode run in that bench, is not written. The
+   other four survivors change nothing that a port can show:
 
    .. list-table::
       :header-rows: 1
