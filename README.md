@@ -29,11 +29,13 @@ build/prescot_dsf/ci/PART.log, which is printed whole when the part ends.
 `.ci/run` calls it; a clean run took 769 s on a moderately loaded machine
 (record 23).
 
-`make signoff` rebuilds everything from a clean checkout to GDS, with four
+`make signoff` rebuilds everything from a clean checkout to GDS, with five
 ECO rounds on extracted parasitics (slow-corner repair, fast-corner hold,
-shift-mode hold, and the clock round, which trims delay buffers, mends
-clock leaves split by an SRAM, buffers SRAM clock pins far from their driver
-and sets the divided trees' scan clock delay in shift). It then runs the
+shift-mode hold, the clock round, which trims delay buffers, mends clock
+leaves split by an SRAM, buffers SRAM clock pins far from their driver and
+sets the divided trees' scan clock delay in shift, and the electrical round,
+which buffers or upsizes the drivers of SRAM inputs whose slew at slow is
+over 80% of the macros' limit). It then runs the
 sign-off command with `--record` (so runs/signoff.csv follows the latest full
 run) beside the own scripts: clock insertion, skew and crossings at every
 corner and mode, the scan shift simulation of the final netlist, the
@@ -64,44 +66,77 @@ IHP platform files of OpenROAD-flow-scripts under `$FLOW_HOME` where they lie.
 
 ## Targets and results
 
-Rows marked 24 are from record 24: `make signoff` of commit c81e1d1 on the
-build of a clean-checkout `make final` of 528d844, whose flow inputs are the
-same (the frozen RTL with the two-entry write queue, the frozen outline, the
-pin order). There sign-off gives SIGNOFF OPEN (27 passed; open: electrical, the slew
-at two SRAM input pins, pending) and every own check passes. Rows marked 21 are from record 21, one
-clean-checkout `make signoff` of ab53947 on the RTL before the write-queue
-resize, which gave SIGNOFF PASS (28 checks) with every own check passing.
-The ECO round that mends the slew (1df8dfc) has no signed-off run yet.
+Rows marked 25 are from record 25, the release run: a clean-checkout `make
+signoff RELEASE=1 THREADS=8` of commit 05338c2 from an empty build. It gave
+SIGNOFF PASS with the release bars (30 checks passed), and every own check
+and every view read-back passed with its fault test. The commits after
+05338c2 change only the documents, the run records and the cell report
+(`make report-cells`), none of them an input of the flow or of sign-off.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (24) | met |
-| SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (24) | met |
-| SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (24) | met |
-| divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (24) | met |
-| setup, slow corner, 5% OCV | 0 ns | +0.152 ns | 24 | met |
-| hold, every corner and mode | 0 ns | +0.039 ns (fast) | 24 | met |
-| recovery and removal | 0 ns | met at every corner | 24 | met |
-| insertion delay | 3.0 ns | 2.63 ns (clk_core, slow), 2.61 ns (clk_half, slow) | 24, own clock check | met |
-| skew within a domain | 0.6 ns | 0.534 ns clk_core, 0.299 ns clk_half (slow); 0.534 ns scan_clk (shift, slow) | 24, own clock check | met |
-| skew between domains at crossings | 0.5 ns | 0.452 ns (clk_core to clk_half, slow) | 24, own clock check | met |
-| SRAM clock-pin slew (review item R7) | 0.2 ns | 0.125 ns (bank 5, slow) | 24, own clock check | met |
-| port skew at port registers | sign-off's | 0.240 ns, met | 24, `clocks` | met |
-| clock pin slew, typical | 150 ps | 74.8 ps | 24, `clocks` | met |
-| uncertainty, derates, port budgets, drivers, loads | specification | as specified | 24, `sdc` | met |
-| no false paths or clock groups among the three clocks | none | none | 24, `exceptions` | met |
-| slew, capacitance, fanout | Liberty, fanout 8 | 2 SRAM input pins over (u_map A_ADDR[5] 0.890 ns, u_desc A_DIN[3] 0.610 ns, 0.595 allowed at slow) | 24, `electrical` | missed, pending |
-| outline | about 2:1, long edges north and south | 2736.00 x 1368.36 um core, frozen | 24, `size` and floorplan check | met |
-| die area (outline goal) | 3,840,000 um2 | 3,833,888 um2 (2756.16 x 1391.04 um) | 24, floorplan | met |
-| starting utilization | 53% | 52.8% of the frozen core | 24 | met |
-| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 24, `routing` and own checks | met |
-| static IR drop | 3% per rail | 0.27% (ideal supplies at the TopMetal1 pins) | 24, `ir` | met |
-| power, workload | none | 40.5 mW | 24, `power` | measured |
-| DRC, LVS, antennas | clean | clean (0 DRC violations) | 24 | met |
-| coverage | 90% lines and branches | 99.7% lines, 99.9% branches | 24, `coverage` | met |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | 24, `mutants` | met |
-| bench on the netlists | every run | every run passes on both netlists | 24, `gatesim` | met |
-| planned size | about 31,000 cells | 42,459 synthesized, 51,845 placed and routed (984,983 um2) | 24 | nearest depth chosen |
+| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (25) | met |
+| SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (25) | met |
+| SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (25) | met |
+| divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (25) | met |
+| setup, slow corner, 5% OCV | 0 ns | +0.153 ns | 25 | met |
+| hold, every corner and mode | 0 ns | +0.039 ns (fast) | 25 | met |
+| recovery and removal | 0 ns | met at every corner | 25 | met |
+| insertion delay | 3.0 ns | 2.63 ns (clk_core, slow), 2.61 ns (clk_half, slow) | 25, own clock check | met |
+| skew within a domain | 0.6 ns | 0.534 ns clk_core, 0.299 ns clk_half (slow); 0.534 ns scan_clk (shift, slow) | 25, own clock check | met |
+| skew between domains at crossings | 0.5 ns | 0.452 ns (clk_core to clk_half, slow) | 25, own clock check | met |
+| SRAM clock-pin slew (review item R7) | 0.2 ns | 0.125 ns (bank 5, slow) | 25, own clock check | met |
+| port skew at port registers | sign-off's | 0.240 ns, met | 25, `clocks` | met |
+| clock pin slew, typical | 150 ps | 74.8 ps | 25, `clocks` | met |
+| uncertainty, derates, port budgets, drivers, loads | specification | as specified | 25, `sdc` | met |
+| no false paths or clock groups among the three clocks | none | none | 25, `exceptions` | met |
+| slew, capacitance, fanout | Liberty, fanout 8 | none over; worst SRAM input slew 0.468 ns (u_desc A_DIN[2], 0.595 allowed at slow) | 25, `electrical` | met |
+| outline | about 2:1, long edges north and south | 2736.00 x 1368.36 um core, frozen | 25, `size` and floorplan check | met |
+| die area (outline goal) | 3,840,000 um2 | 3,833,929 um2 as sign-off measures it (2756.16 x 1391.04 um) | 25, `goals` | met |
+| starting utilization | 53% | 52.8% of the frozen core | 25, floorplan check | met |
+| signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 empty | as required, TM2.bR measured | 25, `routing` and own checks | met |
+| static IR drop | 3% per rail | 0.27% (ideal supplies at the TopMetal1 pins) | 25, `ir` | met |
+| power, workload | none | 40.5 mW | 25, `power` | measured |
+| DRC, LVS, antennas | clean | clean (0 DRC violations; the kit's main rules, density not checked) | 25 | met |
+| coverage | 90% lines and branches | 99.7% lines, 99.9% branches | 25, `coverage` | met |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (release draw) | 25, `mutants` | met |
+| bench on the netlists | every run | every run passes on both netlists | 25, `gatesim` | met |
+| planned size | about 31,000 cells | 42,459 synthesized, 51,849 placed and routed (985,092 um2) | 25 | nearest depth chosen |
+
+## Release 1.0
+
+Release 1.0 is commit 05338c2. Its run is record 25 (runs/25-release-1.0.rst):
+a clean-checkout `make signoff RELEASE=1 THREADS=8` from an empty build, which
+gave SIGNOFF PASS with `--release` (30 checks passed; not applicable: frozen,
+rebuilt, levels, faults). Every own check passed, and so did every view
+read-back and its fault test. The flow stages took 178 minutes on 8 threads.
+
+| figure | release 1.0 (record 25) |
+|---|---|
+| setup slack, slow, func | +0.153 ns |
+| hold slack, fast | +0.039 ns |
+| latest insertion, slow | 2.629 ns |
+| skew in a domain, slow | 0.534 ns (clk_core and scan_clk) |
+| worst crossing, slow | 0.452 ns |
+| worst SRAM input slew, slow | 0.468 ns |
+| placed cells, cell area | 51,849, 985,092 um2 |
+| die area | 3,833,929 um2 |
+| power, workload | 40.47 mW |
+| static IR drop | 0.27% (VDD), 0.15% (VSS) |
+| DRC violations | 0 |
+| coverage | 99.74% lines, 99.86% branches |
+| mutants | 27 of 30, 18 of 20 control |
+| scan | 8 chains of 942 or 943 flops |
+
+The hand-off is the GDS, the final netlist, the abstract LEF, the Liberty
+model and SPEF of each corner, the stand-alone SDC of each mode and the pin
+table, all written by `make views`. doc/integration.rst says what each rests
+on. runs/table.csv has the release row, and runs/signoff.csv holds the
+release build's figures, written by a `--record --only` run on that build
+(a release cannot write the record).
+
+Open at the release: the items listed under Open below. None of them is a
+sign-off item, and signoff/pending is empty.
 
 ## Closed and open
 
@@ -120,35 +155,11 @@ ECO rounds on extracted parasitics; the hand-off views (stand-alone SDC per
 mode, Liberty with arcs at every signal port, abstract LEF, SPEF, netlist,
 pin table), each read back with a fault test in `make signoff`; the
 integration notes; `make regress`; CI in about 13 minutes (record 23); the
-own checks, each with a fault test. Record 21 gave SIGNOFF PASS on the RTL
-before the resize, with the outline not yet frozen.
+own checks, each with a fault test; the SRAM input slew, mended by the fifth
+ECO round; release 1.0 (record 25, SIGNOFF PASS with the release bars).
 
 Open:
 
-- Sign-off of the current layout (record 24) is SIGNOFF OPEN. Every check
-  passes except `electrical`: the slew at two SRAM input pins misses at slow
-  and typical (u_map A_ADDR[5] 0.890 ns against 0.595, u_desc A_DIN[3]
-  0.610 ns). The fifth ECO round of 1df8dfc mends both on a copy of record
-  24's build (worst SRAM input slew 0.468 ns, setup and hold unchanged), but
-  has no signed-off run yet. Its row is removed from signoff/pending for the
-  release run, which allows no open item; a miss in that run puts it back
-  with the run's figure.
-- The timing model's read-back failed on record 24's layout: the setup arc
-  of `fwd_valid` crosses zero between corners (0.153, 0.005 and -0.075 ns at
-  slow, typ and fast), and the check ordered magnitudes of one sign. A setup
-  or hold arc is a difference of the data path and the clock tree, and the
-  views take nominal parasitics at every corner while the cells' delays
-  scale, so its sign may change. The check now orders clock-to-output arcs
-  and each input's setup and hold window (a sum) fast < typ < slow, and holds
-  each setup and hold arc to one direction over the corners with typ
-  between. On record 24's models it passes, and its fault test fails on all
-  six damaged copies; it has no release run yet. The LEF, netlist and SPEF
-  and pin-table read-backs pass with their fault tests, and the SDC
-  read-back passes (all 380 ports within 2% of the period in both modes,
-  record 24).
-- Release 1.0 is not made: `make signoff RELEASE=1` needs that miss closed.
-  Its first run stopped with SIGNOFF ERROR, because a release may not write
-  the record (fixed in c81e1d1).
 - The write queue's second entry is never loaded either (coverage of the
   two-entry RTL), and a one-entry queue ran `review` and `workload` at seed 1
   without filling. The queue keeps the two entries that the review table's
@@ -160,3 +171,12 @@ Open:
 - The MAP token's fairness depends on the ports' slot alignment, and four
   mutants survive that no port can show (review table, test status). The
   mutant bars are met.
+- The release's mutant draw has a fifth survivor, 24 (scan_clk inverted at
+  the scan input of the clk_half mux). No run of the sign-off bench toggles
+  scan_clk, so nothing catches it; the better test, a scan-mode run in that
+  bench, is not written.
+- Not checked at the release: the kit's extra DRC rules (the sign-off
+  command leaves them out of a release over 10,000 cells) and density; the
+  SRAMs inside (black boxes in DRC and LVS); glitch power; a scan capture
+  cycle, and test patterns. `make regress` was last run on 85de67a (69 of
+  70), with the same RTL and bench as the release.
