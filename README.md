@@ -70,8 +70,10 @@ Rows marked 25 are from record 25, the release run: a clean-checkout `make
 signoff RELEASE=1 THREADS=8` of commit 05338c2 from an empty build. It gave
 SIGNOFF PASS with the release bars (30 checks passed), and every own check
 and every view read-back passed with its fault test. The commits after
-05338c2 change only the documents, the run records and the cell report
-(`make report-cells`), none of them an input of the flow or of sign-off.
+05338c2 change only the documents, the files under runs/ and the cell
+report (`make report-cells`), none of them an input of the flow. Of them,
+sign-off reads only runs/signoff.csv, which now holds the release build's
+own figures.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -136,7 +138,7 @@ release build's figures, written by a `--record --only` run on that build
 (a release cannot write the record).
 
 Open at the release: the items listed under Open below. None of them is a
-sign-off item, and signoff/pending is empty.
+sign-off item, and no sign-off item is pending (signoff/pending is removed).
 
 ## Closed and open
 
