@@ -221,6 +221,24 @@ Review table
      - ``resets``: ``rst_quarter_n`` alone in saturated traffic, every packet checked
        against the modulators' credits; ``dsf_ts_port`` assertion of a credit at
        every packet start
+   * - S4
+     - Release 1.0, ``review`` seed 6: channel 7 has credit and stored frames but is not
+       picked for 26 packet slots while channels with MAPs and saved credits go first,
+       and stops sending for 12,000 cycles. The shared round-robin pointer gives a data
+       channel no bound on its wait while MAPs keep arriving for other channels.
+     - serious
+     - Release 1.1 gives each channel a wait count and an overdue class after SYNC
+       (specification, Credits and scheduling, Wait bound: D = 24 slots without
+       SYNCs, 38 with them). Three earlier rules failed. A separate data pointer and a
+       data turn after each MAP pick changed every data pick, and the second halved
+       the MAP class's slots under load, so MAP limits broke. The wait count changes
+       no pick until a channel has been passed over 16 times, and then takes one slot
+       for it. A data pointer moved only by data picks starved channel 0's MAPs
+       (``maps`` seed 8). The wait count covers MAP work as well, so a MAP channel
+       passed over 16 times is overdue too.
+     - 1.1 bench: wait monitor at the pins against D and M in every run, a directed
+       case made from ``review`` seed 6; ``make regress`` with the scheduler's own
+       wait monitor against the same bound
 
 Where the plan and the requirements disagree
 ============================================

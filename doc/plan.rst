@@ -482,27 +482,62 @@ and advertise all their free slots again after it rises.
 
 The scheduler reads the counts across the crossing. It keeps, per channel, the number
 of its picks whose beat 0 has not yet been sent (pending). A channel is eligible when
-credit minus pending is above 0, the channel is enabled and work is pending. A SYNC
-due goes first, then a MAP pending, then data (a committed frame or a frame in
-progress), with round robin inside each class. While the port's thread cannot open a
-MAP, the second class holds only the channels inside a MAP, and the channels whose
-only work is a MAP come last. A channel inside a MAP is not picked while the other
-thread holds the token. Pending is cleared by the clk_core
-reset and while the port's domain is in reset. Because a credit is only spent at
-beat 0, a pick lost to a clk_core reset costs no credit.
+credit minus pending is above 0 and the channel is enabled. A channel inside a MAP is
+not eligible while the other thread holds the token. An eligible channel with work (a
+SYNC due, a MAP pending, or data, which is a committed frame or a frame in progress)
+can be picked. A SYNC due goes first, then an overdue channel, then a MAP pending, then
+data, with round robin inside each class. While the port's thread cannot open a MAP,
+the MAP class holds only the channels inside a MAP, and the channels whose only work
+is a MAP come last unless they are overdue. Pending is cleared by the clk_core reset
+and while the port's domain is in reset. Because a credit is only spent at beat 0, a
+pick lost to a clk_core reset costs no credit.
 
-The three classes share one round-robin pointer. A channel with data but no MAP is
-therefore picked only in a packet slot in which no eligible channel of its port has a
-SYNC due or a MAP pending, and after a run of MAP picks the pointer stands near the MAP
-channels, so other data channels can go first as well. A channel counts as MAP pending
-for every packet until its MAPs are sent, including packets that carry only data
-because its MAP allowance is spent. Nothing ages a waiting data channel, so no bound is
-given on the wait of a data channel with credit and a stored frame while MAPs keep
-arriving for other channels of its port. In the testbench, at 50 to 85 bytes of MAP
-frames per packet slot of the port, waits of up to 37 packet slots (about 7,000
-clk_core cycles) were measured (``make regress``, ``maps`` at seed 5), and the
-``review`` run fails at seed 6 on a channel that stops sending for 12,000 cycles. Once no MAP
-waits on the port, the data channels are served in round robin again.
+Wait bound
+----------
+
+Each channel has a wait count, the number of picks outside the SYNC class that went
+to other channels of its port while the channel was eligible and had work. The count
+clears when the channel is picked, when it has no work, while it is disabled and
+while the port's domain or clk_core is in reset. It holds while the channel is out of
+credit or waits for the token. A channel whose count has reached 16 is overdue. The
+SYNC, MAP and data classes share one round-robin pointer, which every pick moves.
+Overdue channels take turns behind a second pointer, which only their own picks move.
+
+SYNC picks age no channel, because every channel takes its turn in the SYNC round.
+Counted, they would make every data channel overdue ahead of the MAP class when SYNCs
+take most of a port's slots.
+
+We bound the wait in packet slots of the port, one slot per pick, for a channel that
+stays eligible with work. A data channel with credit and a frame is picked within D
+slots, whatever else it has pending. The bound holds at any MAP load, because MAP
+picks rank below overdue channels, and SYNC picks still go first.
+
+- At most 16 picks of other channels outside the SYNC class come before the channel is
+  overdue.
+- Once it is overdue, only SYNC and overdue picks come before it. The second pointer
+  moves forward at every overdue pick and the channel stays a candidate, so at most 7
+  overdue picks of other channels come first.
+- A channel has at most one SYNC due, and a second one needs an expiry, which makes
+  this channel's SYNC due as well. Before that expiry at most 7 SYNC picks of other
+  channels come first. After it, the channel is in the SYNC class itself, which is
+  served in round robin, so at most 7 more come first and the next pick of the SYNC
+  round is the channel's own.
+- Without SYNCs (SYNC_INTERVAL 0) this gives D = 16 + 7 + 1 = 24 slots. With SYNCs,
+  D = 16 + 7 + 7 + 7 + 1 = 38 slots.
+
+The count covers MAP work as well, so a channel with a MAP pending is picked within
+M = D slots by the same steps. An overdue channel whose only work is a MAP may be
+picked while its thread cannot open a MAP. The thread then waits for the token, which
+a waiting thread takes next, so the port loses at most the rest of the other port's
+MAP packet.
+
+A pick of a channel with a MAP pending starts the MAP only where the packet rules
+allow it (the token, the owed turn and the MAP allowance below), so M bounds the wait
+for the channel's packet, not for the MAP itself. When no channel is overdue, every
+pick is the one that release 1.0 makes, which has no wait count. In release 1.0 a data
+channel with credit and a stored frame had no bound on its wait while MAPs kept
+arriving for other channels of its port (``review`` failed at seed 6 on a channel that
+stopped sending for 12,000 cycles).
 
 Channels
 --------

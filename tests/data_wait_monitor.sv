@@ -1,4 +1,4 @@
-// Longest wait of a data channel with credit and a stored frame, in packet slots of its port.
+// Longest waits of a data channel and of a MAP channel, in packet slots of the port, against the wait bound.
 package data_wait_pkg;
 
   // per port, filled by data_wait_port
@@ -13,6 +13,9 @@ package data_wait_pkg;
   int      cut_longest [2];         // waits that ended without a pick of the channel
   int      open_longest [2];        // waits still open when the run ended
   int      picks [2];
+  int      map_longest [2];         // waits of a channel with a MAP pending
+  int      map_longest_channel [2];
+  int      over_bound [2];          // waits past the bound of the specification
 
   // per port, filled by data_wait_maps
   int      maps [2];
@@ -32,11 +35,25 @@ module data_wait_port
   input logic [7:0] class_sync,
   input logic [7:0] class_map,
   input logic [7:0] class_data,
+  input logic [7:0] class_rest,
   input logic       picked,
   input logic [2:0] pick_channel
 );
 
+  // The specification (Credits and scheduling, Wait bound) gives D = 24 slots
+  // without SYNCs and 38 with them, the channel's own pick included.
+  int bound_plain = 24;
+  int bound_sync = 38;
+
+  initial begin
+    void'($value$plusargs("wait_bound_plain=%d", bound_plain));
+    void'($value$plusargs("wait_bound_sync=%d", bound_sync));
+  end
+
   bit     waiting [8];
+  bit     map_waiting [8];
+  int     map_slots [8];
+  int     map_syncs [8];
   int     slots [8];
   longint since [8];
   int     by [8][4];
@@ -52,7 +69,18 @@ module data_wait_port
     else pick_class = 3;
   end
 
+  function automatic void check_bound(string kind, int c, int passed, int syncs);
+    int bound;
+    bound = syncs == 0 ? bound_plain : bound_sync;
+    if (passed + 1 > bound) begin
+      over_bound[PORT]++;
+      $error("DATA WAIT %s channel %0d picked after %0d picks of other channels (%0d of them SYNC), over the bound of %0d slots",
+             kind, 8 * PORT + c, passed, syncs, bound);
+    end
+  endfunction
+
   function automatic void record(int c);
+    check_bound("data", c, slots[c], by[c][0]);
     if (slots[c] > longest[PORT]) begin
       longest[PORT] = slots[c];
       longest_channel[PORT] = 8 * PORT + c;
@@ -71,7 +99,10 @@ module data_wait_port
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     if (!rst_core_n || port_in_reset) begin
-      for (int c = 0; c < 8; c++) waiting[c] = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        waiting[c] = 1'b0;
+        map_waiting[c] = 1'b0;
+      end
     end else begin
       if (picked) picks[PORT]++;
       for (int c = 0; c < 8; c++) begin
@@ -90,6 +121,26 @@ module data_wait_port
           since[c] = cycle;
           bytes_at_start[c] = map_bytes[PORT];
           for (int k = 0; k < 4; k++) by[c][k] = 0;
+        end
+      end
+      // MAP waits: eligible with a MAP pending, until the channel is picked
+      for (int c = 0; c < 8; c++) begin
+        if (map_waiting[c] && picked && pick_channel == 3'(c)) begin
+          check_bound("MAP", c, map_slots[c], map_syncs[c]);
+          if (map_slots[c] > map_longest[PORT]) begin
+            map_longest[PORT] = map_slots[c];
+            map_longest_channel[PORT] = 8 * PORT + c;
+          end
+          map_waiting[c] = 1'b0;
+        end else if (map_waiting[c] && !class_rest[c]) begin
+          map_waiting[c] = 1'b0;
+        end else if (map_waiting[c] && picked) begin
+          map_slots[c]++;
+          if (pick_class == 0) map_syncs[c]++;
+        end else if (!map_waiting[c] && class_rest[c] && !(picked && pick_channel == 3'(c))) begin
+          map_waiting[c] = 1'b1;
+          map_slots[c] = 0;
+          map_syncs[c] = 0;
         end
       end
       open_longest[PORT] = 0;
@@ -156,12 +207,15 @@ module data_wait_maps
              per_channel_low, per_channel_high,
              picks[0] == 0 ? 0.0 : real'(map_bytes[0]) / picks[0],
              picks[1] == 0 ? 0.0 : real'(map_bytes[1]) / picks[1]);
+    $display("DATA WAIT test=%s seed=%0d MAP longest %0d/%0d slots channels %0d/%0d, waits over the bound %0d/%0d",
+             test, seed, map_longest[0], map_longest[1], map_longest_channel[0], map_longest_channel[1],
+             over_bound[0], over_bound[1]);
   end
 
 endmodule
 
 bind dsf_port_sched data_wait_port #(.PORT(PORT)) u_data_wait (
-  .clk_core, .rst_core_n, .port_in_reset, .class_sync, .class_map, .class_data, .picked, .pick_channel
+  .clk_core, .rst_core_n, .port_in_reset, .class_sync, .class_map, .class_data, .class_rest, .picked, .pick_channel
 );
 
 bind prescot_dsf data_wait_maps u_data_wait_maps (

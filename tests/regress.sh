@@ -1,13 +1,17 @@
 #!/bin/bash
 # Usage: tests/regress.sh [WORK_FOLDER]
-# REGRESS_SEEDS, REGRESS_RUNS (plusargs entries separated by ';'), REGRESS_JOBS and
-# REGRESS_TIMEOUT (seconds per run) replace the defaults.
+# REGRESS_DESIGN (the design file, design.json by default), REGRESS_SEEDS,
+# REGRESS_RUNS (plusargs entries separated by ';'), REGRESS_JOBS and
+# REGRESS_TIMEOUT (seconds per run) and REGRESS_OPT (the C++ optimization, -O1)
+# replace the defaults.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/prescot_dsf/regress}")
 seeds=${REGRESS_SEEDS:-"1 2 3 4 5 6 7 8 9 10"}
 jobs=${REGRESS_JOBS:-4}
 limit=${REGRESS_TIMEOUT:-900}
+optimize=${REGRESS_OPT:--O1}
+design_file=${REGRESS_DESIGN:-design.json}
 
 # TOOLS AND FILES
 for tool in verilator python3 timeout; do
@@ -25,28 +29,32 @@ srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mapfile -t design < <(cd "$root" && python3 -c '
 import json
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open("'"$design_file"'"))["files"]:
     print("'"$root"'/" + name)')
 mapfile -t macros < <(cd "$root" && python3 -c '
 import json
-for name in json.load(open("design.json"))["macros"]:
+for name in json.load(open("'"$design_file"'"))["macros"]:
     print("'"$srams"'/" + name + ".v")')
 mapfile -t bench < <(cd "$root" && python3 -c '
 import json
-for name in json.load(open("design.json"))["bench"]["files"]:
+for name in json.load(open("'"$design_file"'"))["bench"]["files"]:
     print("'"$root"'/" + name)')
-period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t includes < <(cd "$root" && python3 -c '
+import json
+for name in json.load(open("'"$design_file"'"))["bench"]["inc"]:
+    print("-I'"$root"'/" + name)')
+period=$(cd "$root" && python3 -c 'import json; print(json.load(open("'"$design_file"'"))["clocks"][0]["period_ns"])')
 if [ -n "${REGRESS_RUNS:-}" ]; then
   IFS=';' read -r -a runs <<< "$REGRESS_RUNS"
 else
   mapfile -t runs < <(cd "$root" && python3 -c '
 import json
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
+for entry in json.load(open("'"$design_file"'"))["bench"]["plusargs"]:
     print(entry)')
 fi
 if [ ${#design[@]} -eq 0 ] || [ ${#macros[@]} -eq 0 ] || [ ${#bench[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ] \
    || [ -z "$period" ]; then
-  echo "FAIL design.json names no design files, macros, bench files, bench runs or clock period"
+  echo "FAIL $design_file names no design files, macros, bench files, bench runs or clock period"
   exit 1
 fi
 sources=("${design[@]}" "${macros[@]}" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "${bench[@]}"
@@ -65,8 +73,8 @@ mkdir -p "$work/logs"
 start=$(date +%s)
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
        -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
-       --top-module prescot_dsf_tb -I"$root/tb" -I"$root/rtl" -Mdir "$work/obj" -o bench -j 4 \
-       --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+       --top-module prescot_dsf_tb "${includes[@]}" -I"$root/rtl" -Mdir "$work/obj" -o bench -j 4 \
+       --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$optimize OPT_GLOBAL=$optimize" \
        "${sources[@]}" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$work/build.log" 2>&1; then
   grep "^%Error" "$work/build.log" | head -20
   echo "FAIL Verilator could not build the bench (see $work/build.log)"
