@@ -3,7 +3,7 @@
 # that the top reads them without the sign-off helper or this layout. The
 # read-back times them on the final netlist against the project SDC on the
 # sign-off run's parasitics.
-HANDOFF_CHECK_DIR = $(OUT)/handoff_sdc
+HANDOFF_CHECK_DIR = $(JUDGED)/handoff_sdc
 
 .PHONY: views-sdc check-views-sdc check-views-sdc-fault
 

@@ -27,12 +27,12 @@ views-pins: $(TABLE_DB)
 
 # The writer must refuse a copy in which one pin has lost its placement.
 check-views-pins-fault: $(TABLE_DB)
-	@mkdir -p $(OUT)/fault
-	SOURCE_DB=$(TABLE_DB) DAMAGED_DB=$(OUT)/fault/pin_unplaced.odb UNPLACE_PIN=fwd_valid \
+	@mkdir -p $(JUDGED)/fault
+	SOURCE_DB=$(TABLE_DB) DAMAGED_DB=$(JUDGED)/fault/pin_unplaced.odb UNPLACE_PIN=fwd_valid \
 	  openroad -no_init -exit scripts/damage_pins.tcl
-	@if ( $(call write_pin_table,$(OUT)/fault/pin_unplaced.odb,$(OUT)/fault/pins.csv) ) \
-	    > $(OUT)/fault/pin_table.log 2>&1; then \
+	@if ( $(call write_pin_table,$(JUDGED)/fault/pin_unplaced.odb,$(JUDGED)/fault/pins.csv) ) \
+	    > $(JUDGED)/fault/pin_table.log 2>&1; then \
 	  echo "the pin table writer passed an unplaced pin"; exit 1; \
 	fi
-	@grep 'FAIL pin table' $(OUT)/fault/pin_table.log
+	@grep 'FAIL pin table' $(JUDGED)/fault/pin_table.log
 	@echo "the pin table writer failed on the unplaced pin, as it must"

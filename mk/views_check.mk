@@ -27,7 +27,7 @@ check-views-netlist-fault:
 	bash tests/faults/check_views_netlist_bad.sh $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_SDC)
 
 # LAYOUT PICTURE
-PICTURE ?= runs/layout.png
+PICTURE ?= $(if $(filter 1.1,$(VERSION)),runs/layout-1v1.png,runs/layout.png)
 
 picture: $(FINAL)/$(DESIGN).odb
 	klayout -zz -rd layout_def=$(FINAL)/$(DESIGN).def -rd out=$(PICTURE) -r flow/prescot_dsf/picture.py

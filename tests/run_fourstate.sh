@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: tests/run_fourstate.sh [NETLIST] [+plusarg ...]
-# Without NETLIST the RTL files of design.json are simulated.
+# Without NETLIST the RTL files of DESIGN_FILE (design.json by default) are simulated.
 # Seen to fail: "tests/run_fourstate.sh +skip_rst_n" (rst_n never asserted) ends with
 # 13 failed. A repository copy whose dsf_axil_slave has the line "axil_rvalid <= 1'b0;"
 # deleted from its reset branch fails on axil_arready, axil_rvalid and the reads.
@@ -41,12 +41,12 @@ if [ -n "$netlist" ]; then
 else
   mapfile -t design < <(cd "$root" && python3 -c '
 import json
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open("'"${DESIGN_FILE:-design.json}"'"))["files"]:
     print("'"$root"'/" + name)')
 fi
 mapfile -t macros < <(cd "$root" && python3 -c '
 import json
-for name in json.load(open("design.json"))["macros"]:
+for name in json.load(open("'"${DESIGN_FILE:-design.json}"'"))["macros"]:
     print("'"$srams"'/" + name + ".v")')
 
 sources=("${design[@]}" "${macros[@]}" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -67,7 +67,7 @@ work=$(mktemp -d "${TMPDIR:-/tmp}/fourstate.XXXXXX")
 if [ -n "$netlist" ]; then
   echo "netlist: $netlist"
 else
-  echo "rtl: ${#design[@]} files from design.json"
+  echo "rtl: ${#design[@]} files from ${DESIGN_FILE:-design.json}"
 fi
 
 # Icarus prints a "sorry" for each conditional path in the kit's specify blocks and

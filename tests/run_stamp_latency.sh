@@ -1,8 +1,12 @@
 #!/bin/bash
 # Usage: tests/run_stamp_latency.sh [RTL_FOLDER]
+# DESIGN_FILE (design.json by default) names the RTL and the bench. A
+# RTL_FOLDER replaces the folders of its RTL files.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=$(realpath "${1:-$root/rtl}")
+design_file=${DESIGN_FILE:-design.json}
+rtl=""
+[ -z "${1:-}" ] || rtl=$(realpath "$1")
 status=0
 
 # TOOLS AND FILES
@@ -20,15 +24,23 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mapfile -t design < <(cd "$root" && python3 -c '
-import json
-for name in json.load(open("design.json"))["files"]:
-    print("'"$rtl"'/" + name.split("/", 1)[1])')
+import json, os
+for name in json.load(open("'"$design_file"'"))["files"]:
+    print(os.path.join("'"$rtl"'", os.path.basename(name)) if "'"$rtl"'" else "'"$root"'/" + name)')
 mapfile -t macros < <(cd "$root" && python3 -c '
 import json
-for name in json.load(open("design.json"))["macros"]:
+for name in json.load(open("'"$design_file"'"))["macros"]:
     print("'"$srams"'/" + name + ".v")')
+mapfile -t bench < <(cd "$root" && python3 -c '
+import json
+for name in json.load(open("'"$design_file"'"))["bench"]["files"]:
+    print("'"$root"'/" + name)')
+mapfile -t includes < <(cd "$root" && python3 -c '
+import json
+for name in json.load(open("'"$design_file"'"))["bench"]["inc"]:
+    print("-I'"$root"'/" + name)')
 sources=("${design[@]}" "${macros[@]}" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-         "$root/tb/prescot_dsf_tb.sv" "$root/tests/stamp_latency_tb.sv")
+         "${bench[@]}" "$root/tests/stamp_latency_tb.sv")
 if [ ${#design[@]} -eq 0 ] || [ ${#macros[@]} -eq 0 ]; then
   echo "FAIL no design or macro files found"
   exit 1
@@ -44,9 +56,9 @@ done
 # Assertions stay off, so that the measurement alone judges a faulty stamp stage.
 work=$(mktemp -d "${TMPDIR:-/tmp}/stamp_latency.XXXXXX")
 trap 'rm -rf "$work"' EXIT
-echo "rtl: $rtl"
+echo "rtl: ${rtl:-the files of $design_file}"
 if ! verilator --binary --timing --no-assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module stamp_latency_tb -Mdir "$work/obj" -o sim -j 4 -O2 \
+       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module stamp_latency_tb "${includes[@]}" -Mdir "$work/obj" -o sim -j 4 -O2 \
        "${sources[@]}" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$work/build.log" 2>&1; then
   grep "^%Error" "$work/build.log" | head -20
   echo "FAIL Verilator could not build the stamp latency bench"

@@ -25,6 +25,10 @@ UNITS = [
     ("top", "top level and crossings", "#a9a9a9"),
     ("clock", "clock tree buffers", "#505050"),
 ]
+# Cells that a functional ECO added, one name a line, in a colour of their own
+HIGHLIGHT = globals().get("highlight", "")
+if HIGHLIGHT:
+    UNITS.insert(0, ("eco", "release 1.1 ECO cells", "#ff0000"))
 UNIT_KEYS = {key for key, _, _ in UNITS}
 UNIT_OF_PREFIX = {"u_axil": "u_regs", "u_read_hold": "u_regs"}
 
@@ -130,6 +134,11 @@ def read_def(path):
 
 die, components, pins, nets = read_def(layout_def)
 sizes = cell_sizes()
+highlighted = set()
+if HIGHLIGHT:
+    highlighted = {line.strip().replace("\\", "") for line in open(HIGHLIGHT) if line.strip()}
+    if not highlighted & set(components):
+        raise SystemExit(f"none of the cells in {HIGHLIGHT} is in {layout_def}")
 
 # UNIT OF EVERY CELL
 # Synthesis flattens the design, so repair buffers and most gates carry no
@@ -138,7 +147,7 @@ unit = {}
 for name, (master, x, y, orient) in components.items():
     if PHYSICAL.match(master) or master.startswith("RM_IHPSG13"):
         continue
-    unit[name] = unit_of(name)
+    unit[name] = "eco" if name in highlighted else unit_of(name)
 neighbours = collections.defaultdict(list)
 for connections in nets:
     members = [name for name in connections if name in unit]
@@ -150,7 +159,7 @@ for sweep in range(6):
     for name, found in unit.items():
         if found is None:
             votes = collections.Counter(unit[other] for other in neighbours[name]
-                                        if other != name and unit[other] not in (None, "clock"))
+                                        if other != name and unit[other] not in (None, "clock", "eco"))
             if votes:
                 assigned[name] = votes.most_common(1)[0][0]
     unit.update(assigned)

@@ -8,7 +8,11 @@ trap 'rm -rf "$work"' EXIT
 # The copy stamps word 3 as soon as it arrives instead of waiting until the port
 # has taken word 2, so the stamp is taken at the staging input with the staged
 # words still ahead of it.
-cp -r "$root/rtl" "$work/rtl"
+mkdir -p "$work/rtl"
+(cd "$root" && python3 -c '
+import json, shutil
+for name in json.load(open("'"${DESIGN_FILE:-design.json}"'"))["files"]:
+    shutil.copy(name, "'"$work"'/rtl/")') || { echo "check_stamp_bad: FAIL, the RTL could not be copied"; exit 1; }
 sed -i 's/assign fire = hold \&\& !stamping \&\& stage_rd_ptr == stage_wr_ptr;/assign fire = hold \&\& !stamping;/' \
   "$work/rtl/dsf_mgmt_stamp.sv"
 if cmp -s "$root/rtl/dsf_mgmt_stamp.sv" "$work/rtl/dsf_mgmt_stamp.sv"; then

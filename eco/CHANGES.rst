@@ -1,0 +1,37 @@
+===========================
+Release 1.1 against 1.0
+===========================
+
+Release 1.1 is release 1.0 with one RTL change, made as a functional ECO on the
+routed release database. The files in this folder replace the files of the same
+name in rtl/ and tb/, which stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - rtl/dsf_port_sched.sv
+     - A wait count per channel (5 bits), the overdue class after SYNC, a second
+       round-robin pointer for it and two flags that record the class of the pick
+       on offer (specification, Credits and scheduling, Wait bound).
+   * - tb/prescot_dsf_tb.sv
+     - The release bench with a wait monitor at the pins against the bound, the
+       derived limits that rested on every channel getting every eighth slot,
+       a directed case made from ``review`` seed 6, and a scan-mode run.
+   * - tb/scan_mode_run.svh
+     - The scan-mode run of the bench, included by it.
+   * - design.json
+     - The 1.1 design: this folder's RTL and bench in place of the release's.
+
+Why: in release 1.0 a data channel with credit and a stored frame had no bound
+on its wait while MAPs kept arriving for other channels of its port. ``review``
+at seed 6 failed on it (channel 7 stopped sending for 12,000 clk_core cycles),
+which on a line card is a downstream channel that stalls for about 100 us under
+MAP load. The review table (row S4) lists the earlier rules that failed and why
+this one avoids them.
+
+Only the scheduler's pick changes. When no channel is overdue, every pick is
+the one that release 1.0 makes. Ports, registers, clocks, resets, the stamp
+path and the memories are unchanged.
