@@ -8,6 +8,28 @@ OUT := $(BUILD)/$(DESIGN)
 SYNTH := $(OUT)/synth
 PNR := $(OUT)/pnr
 LOGS := $(OUT)/logs
+
+# RELEASES
+# Release 1.0 is the flow from rtl/ to GDS. Release 1.1 is the port scheduler's
+# functional ECO (eco/) on release 1.0's final database, in a build folder of
+# its own. VERSION selects the release that sign-off, the own checks and the
+# views judge.
+VERSION ?= 1.0
+OUT_1V1 := $(BUILD)/$(DESIGN)_1v1
+SYNTH_1V1 := $(OUT_1V1)/synth
+PNR_1V1 := $(OUT_1V1)/pnr
+FINAL_1V1 := $(OUT_1V1)/final
+ifeq ($(VERSION),1.1)
+JUDGED := $(OUT_1V1)
+SIGNOFF_CONFIG := signoff/prescot_dsf_1v1.toml
+export DESIGN_FILE := eco/design.json
+else ifeq ($(VERSION),1.0)
+JUDGED := $(OUT)
+SIGNOFF_CONFIG := signoff/prescot_dsf.toml
+export DESIGN_FILE := design.json
+else
+$(error VERSION is 1.0 or 1.1, not $(VERSION))
+endif
 SETUP := flow/prescot_dsf/setup.tcl
 LIBRARY := $(wildcard flow/lib/*.tcl)
 
@@ -86,7 +108,8 @@ $(PNR)/5_route.odb: $(PNR)/5_1_grt.odb flow/prescot_dsf/route.tcl
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
 # technology file is written into the DEF's folder. The SRAM bit-cell kit
 # cells are empty in the kit's own GDS as well, so the stream allows them empty.
-FINAL := $(OUT)/final
+FINAL_1V0 := $(OUT)/final
+FINAL := $(JUDGED)/final
 export FINAL_DIR := $(FINAL)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -96,7 +119,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 STREAM_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-final: $(FINAL)/$(DESIGN).gds
+final: $(FINAL_1V0)/$(DESIGN).gds
 
 # ECO ON EXTRACTED PARASITICS
 $(PNR)/5_3_eco.odb: $(PNR)/5_route.odb flow/prescot_dsf/eco.tcl
@@ -131,18 +154,23 @@ $(PNR)/5_7_electrical.odb: $(PNR)/5_6_clock.odb flow/prescot_dsf/eco.tcl
 ECO ?= 1
 export FINAL_FROM := $(if $(filter 0,$(ECO)),5_route,5_7_electrical)
 
-$(FINAL)/$(DESIGN).odb: $(PNR)/$(FINAL_FROM).odb flow/prescot_dsf/final.tcl
-	@mkdir -p $(FINAL)
-	$(call run_stage,6_final,openroad -no_init -exit flow/prescot_dsf/final.tcl)
+$(FINAL_1V0)/$(DESIGN).odb: $(PNR)/$(FINAL_FROM).odb flow/prescot_dsf/final.tcl
+	@mkdir -p $(FINAL_1V0)
+	$(call run_stage,6_final,FINAL_DIR=$(FINAL_1V0) openroad -no_init -exit flow/prescot_dsf/final.tcl)
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
+# GDS of the final folder $(1), logged as stage $(2)
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(FINAL)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FINAL) \
+	  --output $(1)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(1) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL)/$(DESIGN).def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FINAL)/$(DESIGN).gds \
-	  -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	$(call run_stage,$(2),GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/$(DESIGN).def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(1)/$(DESIGN).gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py)
+endef
+
+$(FINAL_1V0)/$(DESIGN).gds: $(FINAL_1V0)/$(DESIGN).odb
+	$(call stream_gds,$(FINAL_1V0),6_gds)
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command, the project's
@@ -155,8 +183,8 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
 # SIGNOFF_RECORD empty to leave that file alone. RELEASE=1 runs the command
 # with the release bars, which compare the figures with runs/signoff.csv and
 # may not write it, so a release records nothing.
-SIGNOFF_OUT ?= $(OUT)/signoff/full
-SIGNOFF_LOG := $(OUT)/signoff/full.log
+SIGNOFF_OUT ?= $(JUDGED)/signoff/full
+SIGNOFF_LOG := $(JUDGED)/signoff/full.log
 RELEASE ?= 0
 SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_RECORD ?= $(if $(filter 1,$(RELEASE)),,--record)
@@ -228,9 +256,8 @@ check-floorplan-fault: $(PNR)/3_1_global.odb
 	@grep FAIL $(OUT)/fault/check.log
 	@echo "check_floorplan failed on the damaged copy, as it must"
 
-SIGNOFF_CONFIG := signoff/prescot_dsf.toml
-
 include mk/ci.mk
+include mk/eco.mk
 include mk/pins.mk
 include mk/views_check.mk
 include mk/regress.mk
@@ -243,7 +270,7 @@ clean:
 # Each corner's timing model is written in an OpenROAD session of its own,
 # because with several corners loaded the fast model gets the slow
 # clock-to-output.
-VIEWS := $(OUT)/views
+VIEWS := $(JUDGED)/views
 export VIEWS_DIR := $(VIEWS)
 
 include mk/views_lib.mk

@@ -49,15 +49,16 @@ ci-flow-log:
 ci-model:
 	python3 model/test_dsf_model.py
 
-# Coverage counts from the RTL freeze on, and the mutants from the first
-# landing whose runs pass.
+# The function checks judge the RTL of release 1.1, and the flow is release
+# 1.0's, on which the ECO of 1.1 is made.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/function
+	signoff run signoff/prescot_dsf_1v1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(OUT_1V1)/signoff/function
 
 ci-own:
 	bash tests/run_divider_first_rise.sh
 	bash tests/faults/check_divider_bad.sh
-	bash tests/run_fourstate.sh
+	DESIGN_FILE=eco/design.json bash tests/run_fourstate.sh
 	bash tests/faults/check_fourstate_bad.sh
 	bash tests/faults/check_queue_bad.sh
 
@@ -68,7 +69,7 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-early
 
 ci-early: $(PNR)/3_1_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_1_global.odb -j $(THREADS) --out $(OUT)/signoff/early
+	signoff run signoff/prescot_dsf.toml --early $(PNR)/3_1_global.odb -j $(THREADS) --out $(OUT)/signoff/early
 
 # Synthesis through global placement, then the floorplan, pin and scan check
 # on the globally placed database, and the fault tests of the check and of the

@@ -18,16 +18,33 @@ review table and the integration notes are in doc/.
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/prescot_dsf.toml --only
-lock,design,bench,coverage,mutants` (at `-j 11`), the own simulations
-(divider first rise, four-state reset check and the write-queue check of the
-bench, each with its fault test), and the flow through global placement (4
-threads) with the floorplan, pin-order and scan check, the fault tests of
-that check and of the floorplan's utilization gate, and `signoff run --early`
-on the placed database. The four parts run side by side, each into
-build/prescot_dsf/ci/PART.log, which is printed whole when the part ends.
-`.ci/run` calls it; a clean run took 769 s on a moderately loaded machine
-(record 23).
+It runs the model's self-test, `signoff run signoff/prescot_dsf_1v1.toml --only
+lock,design,bench,coverage,mutants` (at `-j 11`) on the RTL and bench of release
+1.1, the own simulations (divider first rise, four-state reset check on the 1.1
+RTL and the write-queue check of the bench, each with its fault test), and
+release 1.0's flow through global placement (4 threads) with the floorplan,
+pin-order and scan check, the fault tests of that check and of the floorplan's
+utilization gate, and `signoff run --early` on the placed database. The four
+parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
+printed whole when the part ends. `.ci/run` calls it.
+
+## Two releases
+
+Release 1.0 is the flow from rtl/ to GDS. Release 1.1 is release 1.0's final
+database with the port scheduler's functional ECO (eco/, which holds the changed
+RTL and bench files in full and a note of what changed and why). `VERSION`
+selects the release that sign-off, the own checks and the views judge:
+
+| target | builds and judges |
+|---|---|
+| `make signoff` | release 1.0, with signoff/prescot_dsf.toml, from rtl/ |
+| `make signoff VERSION=1.1` | release 1.0's database first, then the ECO of release 1.1 on it, judged with signoff/prescot_dsf_1v1.toml |
+| `make eco` | the ECO alone, into build/prescot_dsf_1v1 |
+| `make regress` | the bench runs of release 1.1 at seeds 1 to 10 |
+
+Release 1.0's configuration keeps judging release 1.0 as released, with the
+release's RTL, bench and outline, so its verdict and record 25 stay
+reproducible.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, with five
 ECO rounds on extracted parasitics (slow-corner repair, fast-corner hold,
@@ -54,9 +71,11 @@ database, netlist and SPEF in OpenSTA, the timing models under one instance
 of the abstract, the SDC against the project SDC on sign-off's parasitics).
 The integration notes say what each view rests on.
 
-`make regress` runs the seven bench runs at seeds 1 to 10 under Verilator,
-one line per run and seed, and exits non-zero on any failure. It stays outside
-`make ci` and `make signoff`, and its miss is listed below.
+`make regress` runs the nine bench runs of release 1.1 at seeds 1 to 10 under
+Verilator, one line per run and seed, with the scheduler's wait monitor bound
+in against the specification's bound, and exits non-zero on any failure
+(REGRESS_DESIGN=design.json runs release 1.0's). It stays outside `make ci`
+and `make signoff`.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5,
@@ -140,6 +159,28 @@ release build's figures, written by a `--record --only` run on that build
 Open at the release: the items listed under Open below. None of them is a
 sign-off item, and no sign-off item is pending (signoff/pending is removed).
 
+## Release 1.1 (in progress)
+
+Release 1.1 gives the port scheduler a bound on every channel's wait (the
+specification, Credits and scheduling, Wait bound): a data channel with credit
+and a frame, and a channel with a MAP pending, is picked within 24 packet slots
+of its port without SYNCs and 38 with them. Its RTL is eco/rtl, its bench
+eco/tb and its sign-off configuration signoff/prescot_dsf_1v1.toml, which
+includes the same locked limits as release 1.0 and adds a `[frozen]` table on
+release 1.0's final database. It is not signed off, and release 1.0 stays the
+current release.
+
+| item | state | run |
+|---|---|---|
+| rule, bounds and derivation in the specification; review table row S4 | done | 072aaf6 |
+| 1.1 RTL (eco/rtl/dsf_port_sched.sv) and design file | done | 072aaf6 |
+| `make regress` on the 1.1 RTL and bench, seeds 1 to 10 | 90 of 90 (nine runs) | record 26 |
+| seeds 11 to 30, release bench | 126 of 140 on 1.1, 122 of 140 on 1.0 | record 26 |
+| bench: wait monitor at the pins, directed case from `review` seed 6, scan-mode run | done | record 26 |
+| function sign-off of the 1.1 configuration | lock, design, bench, coverage (99.9% lines and branches), mutants (28 of 30, 18 of 20; survivor 24 of release 1.0 now caught) and faults (both patches of the rule caught) pass; SIGNOFF PARTIAL, the other checks not run | record 26 |
+| functional ECO stage (`make eco`) | scripted; on a copy of record 25's build the patch routes, and setup at slow misses by 3.3 ns after the first repair round | record 26 |
+| timing, checks and views of 1.1; release run | not run | |
+
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model;
@@ -166,17 +207,30 @@ Open:
   two-entry RTL), and a one-entry queue ran `review` and `workload` at seed 1
   without filling. The queue keeps the two entries that the review table's
   derivation gives; whether one entry serves in every case is not shown.
-- `make regress` fails at `review` seed 6 (channel 7 stops sending for
-  12,000 cycles while MAP-class picks go first): 69 of 70 on 85de67a. A data
-  channel's wait behind other channels' MAPs has no bound (the specification,
-  Credits and scheduling); the longest measured is 37 packet slots.
+- Release 1.0 (the current release): `make regress` fails at `review` seed 6
+  (channel 7 stops sending for 12,000 cycles while MAP-class picks go first),
+  69 of 70 on 85de67a, because a data channel's wait behind other channels'
+  MAPs has no bound. Release 1.1 bounds it (90 of 90 at seeds 1 to 10,
+  record 26) but is not signed off: the ECO's setup at slow misses by 3.3 ns
+  after its first repair round, and its timing, own checks, views and release
+  run are not done.
+- Seeds 11 to 30 (record 26): 13 runs fail on both releases at the same cycle
+  (MAP limits after a domain reset, two MAP frames that differ, two channels
+  that stop after a reset, the MAP stream stall of the first `maps` case), none
+  traced yet. Only 1.1 fails `maps` 25, only 1.0 fails five others.
+- The release bench has two receiver faults that the 1.1 bench fixes (a twin
+  pool frame after `rst_quarter_n`, and a packet that ends across the reset
+  pin). Release 1.0's runs do not reach them at the seeds of sign-off.
 - The MAP token's fairness depends on the ports' slot alignment, and four
   mutants survive that no port can show (review table, test status). The
   mutant bars are met.
-- The release's mutant draw has a fifth survivor, 24 (scan_clk inverted at
-  the scan input of the clk_half mux). No run of the sign-off bench toggles
-  scan_clk, so nothing catches it; the better test, a scan-mode run in that
-  bench, is not written.
+- Release 1.0's mutant draw has a fifth survivor, 24 (scan_clk inverted at
+  the scan input of the clk_half mux), since no run of its bench toggles
+  scan_clk. The 1.1 bench's scan-mode run catches it (record 26); release
+  1.0's bench stays as released.
+- The 1.1 bench's runs take 43 s together, over the 40 s that sign-off asks
+  for, and CI's function part now builds and judges the 1.1 bench (about 26
+  minutes on a loaded machine, against 13 before).
 - Not checked at the release: the kit's extra DRC rules (the sign-off
   command leaves them out of a release over 10,000 cells) and density; the
   SRAMs inside (black boxes in DRC and LVS); glitch power; a scan capture
