@@ -111,8 +111,128 @@ Only release 1.1 fails ``maps`` 25 (the same stall). Only release 1.0 fails
 ``maps`` 11, 12, 24 and 30 and ``review`` 22. None of the common failures has
 been traced, and the seeds 11 to 30 are not part of ``make regress``.
 
+The 1.1 bench
+=============
+
+The 1.1 bench (eco/tb) adds three things to the release bench. A wait monitor at
+the pins counts, for each channel that the bench sees eligible with data or MAP
+work, the packets of the other channels of its port until the channel's own
+packet, and fails above D + 1 (the pick ahead of the port). The derived limits
+that assumed a packet for every channel in every eighth slot now follow from D
+and M. ``data_wait`` replays a directed case made from ``review`` seed 6
+(tests/cases/data_wait, written by tests/cases/gen_data_wait.py), and
+``scan_mode`` stops clk_core, toggles scan_clk and checks that the divided
+clocks' outputs move only at its rising edges and that the chains flush on a
+netlist (on the RTL there are none). It also has the two receiver fixes above.
+
+``make regress`` on the 1.1 RTL and bench (-O0 build): 90 of 90 at seeds 1 to
+10, longest wait seen by the scheduler's monitor 20 slots (``resets`` seed 8).
+The directed case gives the same figures at every seed: longest data wait 17
+slots at the pins (channel 3, limit 25), longest MAP wait 11 slots.
+
+Function sign-off of 1.1
+========================
+
+``signoff run signoff/prescot_dsf_1v1.toml --only
+lock,design,bench,coverage,mutants,faults -j 12`` on commit 1aae636:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        13 of 13 items passed, 588 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     8 of 8 items passed, 890 s
+            note: lines: 99.9% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 917 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  faults       2 of 2 items passed, 533 s
+    SIGNOFF PARTIAL prescot_dsf-1v1 (not signed off): 6 passed
+
+Mutant 24, which survived release 1.0's draw (scan_clk inverted at the clk_half
+mux), is caught by ``scan_mode``, and a mutant of the scheduler's pick register
+by ``data_wait``. The survivors are 0, 13, 105 and 108, as in earlier draws. No
+mutant of this draw falls on the wait count or its compare, so the two fault
+patches stand for them: the count stuck off while its channel is eligible, and
+the compare one above the saturating limit. The bench fails on both.
+
+The ECO stage
+=============
+
+``make eco`` ran step by step on a copy of record 25's build (6 threads). The
+comparison of the 1.1 netlist with the release netlist, register by register,
+found 6 of 25,730 points changed (``pick_channel[0..2]/D`` of both schedulers)
+and 90 new registers (the wait counts, the overdue pointer and the two pick
+flags of each port). ``make check-eco-compare-fault`` passes: on a release
+netlist with one gate turned from NAND2 to NOR2 it reports that register's input
+and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - 8_1_patch
+     - figure
+   * - cells added (fill aside)
+     - 2,074: 1,549 cone cells, 128 cut buffers, 90 flops, 63 clock, reset and
+       scan-enable twins, 224 repair buffers, 20 diodes
+   * - cells removed, resized, moved
+     - 78 (the old pick logic), 0, 0
+   * - nets rerouted
+     - 2,452
+   * - DRC, antennas
+     - 0 after the sixth pass, 0
+   * - scan chains
+     - 942, 943, 942, 1032, 942, 943, 942, 942 (all 90 new flops in chain 3)
+   * - run time
+     - 2,962 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - setup at slow, func
+     - WNS (ns)
+     - TNS (ns)
+   * - release 1.0, extracted
+     - +0.153
+     - 0
+   * - 8_1_patch, extracted
+     - -5.586
+     - -46.0
+   * - 8_2_setup, after repair on extracted wires
+     - -3.331
+     - -17.3
+
+``8_2_setup`` rerouted 684 nets to DRC 0, then stopped in the antenna round with
+DRT-0352 (input route guides are congested), so it wrote no database, and
+nothing after it ran (hold and shift rounds, checks, final folder, GDS).
+
+The release path to ``pick_channel[1]`` has 25 cells and +0.63 ns. The copied
+1.1 cone has 34 to 36 logic levels against 28 to 32, because the choice of
+round-robin start (``last_overdue`` or ``last``) is decided late and feeds all
+eight index adders. The new cells were spread around the mean place of their
+connections, which left connected cells 120 to 180 um apart with 0.11 to
+0.15 pF on single-load nets, so the placement estimate (-1.66 ns after repair)
+was far from the extracted figure. Three changes are open for the next attempt:
+both rotations in parallel with the select at the end (31 to 35 levels in a
+synthesis probe, not run through the ECO), a cut at nets that keep their
+function in both netlists so that less logic is copied, and placement that
+follows the connections. Chain 3 is about 10% longer than the others.
+
+CI
+==
+
+A clean clone of fa25cc1 ran ``.ci/run`` with an empty HOME and passed in 1022 s
+(model 3 s, own simulations 241 s, flow 568 s, function checks of 1.1 1021 s),
+with the machine also running the ECO and bench work of this record.
+
 Not run
 =======
 
-- The -O1 build of these trees. Every figure above comes from -O0 builds.
-- Seeds 11 to 30 with the 1.1 bench. That bench is not in this record.
+- The -O1 build of these trees for the rule settings. Those figures come from
+  -O0 builds.
+- Seeds 11 to 30 with the 1.1 bench.
+- gatesim, and every check after it, on release 1.1: there is no 1.1 final
+  database yet.

@@ -26,7 +26,8 @@ release 1.0's flow through global placement (4 threads) with the floorplan,
 pin-order and scan check, the fault tests of that check and of the floorplan's
 utilization gate, and `signoff run --early` on the placed database. The four
 parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
-printed whole when the part ends. `.ci/run` calls it.
+printed whole when the part ends. `.ci/run` calls it; a clean run of fa25cc1
+with an empty HOME passed in 1022 s on a loaded machine (record 26).
 
 ## Two releases
 
@@ -178,7 +179,7 @@ current release.
 | seeds 11 to 30, release bench | 126 of 140 on 1.1, 122 of 140 on 1.0 | record 26 |
 | bench: wait monitor at the pins, directed case from `review` seed 6, scan-mode run | done | record 26 |
 | function sign-off of the 1.1 configuration | lock, design, bench, coverage (99.9% lines and branches), mutants (28 of 30, 18 of 20; survivor 24 of release 1.0 now caught) and faults (both patches of the rule caught) pass; SIGNOFF PARTIAL, the other checks not run | record 26 |
-| functional ECO stage (`make eco`) | scripted; on a copy of record 25's build the patch routes, and setup at slow misses by 3.3 ns after the first repair round | record 26 |
+| functional ECO stage (`make eco`) | scripted; on a copy of record 25's build the patch adds 2,074 cells, removes 78, moves none and routes to DRC 0; setup at slow is -3.331 ns after the first repair round, which then stops at DRT-0352 in its antenna round | record 26 |
 | timing, checks and views of 1.1; release run | not run | |
 
 ## Closed and open
@@ -197,7 +198,7 @@ chains, reset trees, clock trees, wire parasitics fitted to extraction and
 ECO rounds on extracted parasitics; the hand-off views (stand-alone SDC per
 mode, Liberty with arcs at every signal port, abstract LEF, SPEF, netlist,
 pin table), each read back with a fault test in `make signoff`; the
-integration notes; `make regress`; CI in about 13 minutes (record 23); the
+integration notes; `make regress`; CI in about 17 minutes (record 26); the
 own checks, each with a fault test; the SRAM input slew, mended by the fifth
 ECO round; release 1.0 (record 25, SIGNOFF PASS with the release bars).
 
@@ -229,8 +230,8 @@ Open:
   scan_clk. The 1.1 bench's scan-mode run catches it (record 26); release
   1.0's bench stays as released.
 - The 1.1 bench's runs take 43 s together, over the 40 s that sign-off asks
-  for, and CI's function part now builds and judges the 1.1 bench (about 26
-  minutes on a loaded machine, against 13 before).
+  for, and CI's function part now builds and judges the 1.1 bench: CI took
+  1022 s on a loaded machine (record 26), against 769 s before.
 - Not checked at the release: the kit's extra DRC rules (the sign-off
   command leaves them out of a release over 10,000 cells) and density; the
   SRAMs inside (black boxes in DRC and LVS); glitch power; a scan capture
