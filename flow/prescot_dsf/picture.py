@@ -138,7 +138,7 @@ highlighted = set()
 if HIGHLIGHT:
     highlighted = {line.strip().replace("\\", "") for line in open(HIGHLIGHT) if line.strip()}
     if not highlighted & set(components):
-        raise SystemExit(f"none of the cells in {HIGHLIGHT} is in {layout_def}")
+        raise RuntimeError(f"none of the cells in {HIGHLIGHT} is in {layout_def}")
 
 # UNIT OF EVERY CELL
 # Synthesis flattens the design, so repair buffers and most gates carry no
