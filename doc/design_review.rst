@@ -312,6 +312,15 @@ The monitor's longest wait is 37 packet slots (``maps`` seed 5, which passes its
 derived limits), and the specification (Credits and scheduling) now states that the
 wait has no bound while MAPs keep arriving.
 
+Release 1.1 answers this miss with the wait count of row S4. Its bench (the
+release bench with a wait monitor at the pins, the limits derived again from
+the wait bound, a directed case made from ``review`` seed 6 and a scan-mode
+run) passes 90 of 90 runs at seeds 1 to 10, and the scheduler's own monitor
+saw no wait over 20 slots. At seeds 11 to 30 both releases fail 13 runs of the
+release bench at the same cycles (MAP limits after a domain reset, two MAP
+frames that differ, two channels that stop after a reset, and the MAP stall
+of the first ``maps`` case). These are not traced yet.
+
 Earlier failures that are closed:
 
 - A MAP cancelled by ``rst_half_n`` in the step in which the open frame ended left
