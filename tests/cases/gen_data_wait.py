@@ -72,13 +72,16 @@ FRAMES = [
 ]
 
 # (cycle, mask, message length, pool index in tests/cases/vectors/maps.hex)
+# In that run the three MAPs from cycle 5771 on went to every channel, and the one
+# for channel 7 ended its wait after 26 slots. Here they go to the channels of the
+# two MAPs before them, so that the waits of release 1.0 run past D = 24 slots.
 MAPS = [
     (849, 0x6093, 54, 45),
     (2733, 0xC955, 25, 28),
     (4161, 0x4751, 25, 28),
-    (5771, 0xFFFF, 23, 31),
-    (6845, 0xFFFF, 42, 35),
-    (8089, 0xFFFF, 42, 35),
+    (5771, 0xC955, 23, 31),
+    (6845, 0x4751, 42, 35),
+    (8089, 0xC955, 42, 35),
 ]
 
 EXTRA_SLOTS = {4: 2, 10: 2, 13: 2}
