@@ -128,7 +128,15 @@ netlist (on the RTL there are none). It also has the two receiver fixes above.
 ``make regress`` on the 1.1 RTL and bench (-O0 build): 90 of 90 at seeds 1 to
 10, longest wait seen by the scheduler's monitor 20 slots (``resets`` seed 8).
 The directed case gives the same figures at every seed: longest data wait 17
-slots at the pins (channel 3, limit 25), longest MAP wait 11 slots.
+slots at the pins (channel 3, limit 25), longest MAP wait 11 slots. That first
+case also passed on release 1.0 with the 1.1 bench (longest wait 22 slots), so
+it did not show the miss. In the committed case (baed5e2) the three MAPs from
+cycle 5771 go to the channels of the two MAPs before them. On release 1.0 it
+fails (``channel 13, eligible with data work since cycle 3841, was passed over
+by 25 packets of other channels of its port, more than a wait of 25 slots
+allows``), and on release 1.1 it passes with a longest data wait of 17 slots and
+a longest MAP wait of 12 (-O0 builds, seed 1). The function sign-off below ran
+on the first case, and ``make regress`` has not been run again on the second.
 
 Function sign-off of 1.1
 ========================
