@@ -229,6 +229,11 @@ Open:
   the scan input of the clk_half mux), since no run of its bench toggles
   scan_clk. The 1.1 bench's scan-mode run catches it (record 26); release
   1.0's bench stays as released.
+- Bench runs are not the same in every Verilator build: one development copy
+  of the bench with the same RTL and seeds failed 8 runs in an -O0 build and 4
+  in an -O1 build. The cause is not found.
+- The pin-level wait monitor leaves out a channel whose last packet ended
+  inside a MAP, since the token is not seen at the pins.
 - The 1.1 bench's runs take 43 s together, over the 40 s that sign-off asks
   for, and CI's function part now builds and judges the 1.1 bench: CI took
   1022 s on a loaded machine (record 26), against 769 s before.
