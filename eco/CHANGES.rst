@@ -35,3 +35,12 @@ this one avoids them.
 Only the scheduler's pick changes. When no channel is overdue, every pick is
 the one that release 1.0 makes. Ports, registers, clocks, resets, the stamp
 path and the memories are unchanged.
+
+The overdue channels are rotated apart from the other classes, and the choice
+between the two rotations is made last. Rotating all classes from a pointer
+picked by the overdue turn put that selection ahead of the rotation, so the
+copied cone in the layout ran 34 to 36 gates deep against 28 to 32 in release
+1.0 and missed setup by 3.3 ns after repair. Both forms give the same next
+state at every register and output. Yosys proved this on the two versions of
+the file (equiv_make, equiv_simple and equiv_induct, 181 of 181 points proven,
+with the internal candidate vector of the old form left out).

@@ -33,9 +33,23 @@ $(SYNTH_1V1)/$(DESIGN).changed.txt: $(SYNTH)/$(DESIGN).v $(SYNTH_1V1)/$(DESIGN).
 	  --new $(SYNTH_1V1)/$(DESIGN).v --output $(SYNTH_1V1)/compare/release.v --gate-output $(SYNTH_1V1)/compare/eco.v)
 	$(call run_stage,8_0_compare,COMPARE_DIR=$(SYNTH_1V1)/compare CHANGED=$@ yosys -c flow/eco_compare.tcl)
 
+# The cones, cut where a release gate already drives the same function. The
+# release netlist with the patch applied must then equal the 1.1 netlist at
+# every register input, macro input and output port, which proves each cut.
+PATCH_CHECK := $(SYNTH_1V1)/patch_check
+
 $(SYNTH_1V1)/$(DESIGN).cones.tsv: $(SYNTH_1V1)/$(DESIGN).changed.txt
+	@mkdir -p $(PATCH_CHECK)
 	$(call run_stage,8_0_cones,python3 scripts/eco_cones.py cones $(ECO_LIBRARIES) --old $(SYNTH)/$(DESIGN).v \
-	  --new $(SYNTH_1V1)/$(DESIGN).v --changed $< --output $@)
+	  --new $(SYNTH_1V1)/$(DESIGN).v --changed $< --output $@.partial \
+	  --check-output $(PATCH_CHECK)/release.v --gate-output $(PATCH_CHECK)/eco.v)
+	$(call run_stage,8_0_patch_check,COMPARE_DIR=$(PATCH_CHECK) CHANGED=$(PATCH_CHECK)/changed.txt \
+	  yosys -c flow/eco_compare.tcl)
+	@if [ -s $(PATCH_CHECK)/changed.txt ]; then \
+	  echo "eco: the patched release netlist differs from the 1.1 netlist at $$(cat $(PATCH_CHECK)/changed.txt)"; \
+	  exit 1; \
+	fi
+	mv $@.partial $@
 
 # The patch, with placement and routing of the new cells
 $(PNR_1V1)/8_0_start.slow.spef: $(PNR)/5_7_electrical.odb $(ECO_SCRIPT)
@@ -77,6 +91,7 @@ $(FINAL_1V1)/$(DESIGN).odb: $(PNR_1V1)/8_5_report.tsv flow/prescot_dsf/final.tcl
 	@mkdir -p $(FINAL_1V1)
 	$(call run_stage,8_6_final,FLOW_DIR=$(PNR_1V1) FINAL_DIR=$(FINAL_1V1) FINAL_FROM=8_4_shift \
 	  openroad -no_init -exit flow/prescot_dsf/final.tcl)
+	awk -F'\t' '$$1 == "added" {print $$2}' $(PNR_1V1)/8_5_cells.tsv > $(FINAL_1V1)/eco_cells.txt
 
 $(FINAL_1V1)/$(DESIGN).gds: $(FINAL_1V1)/$(DESIGN).odb
 	$(call stream_gds,$(FINAL_1V1),8_6_gds)
@@ -84,9 +99,11 @@ $(FINAL_1V1)/$(DESIGN).gds: $(FINAL_1V1)/$(DESIGN).odb
 eco: $(FINAL_1V1)/$(DESIGN).gds
 
 # The comparison must report exactly the register whose input gate a damaged
-# copy of the release netlist changes.
+# copy of the release netlist changes, and the patch check must fail when the
+# first cut at a release net takes a net of another function.
 ECO_FAULT := $(OUT_1V1)/fault
-.PHONY: check-eco-compare-fault
+ECO_CUT_FAULT := $(OUT_1V1)/fault_cut
+.PHONY: check-eco-compare-fault check-eco-cut-fault
 
 check-eco-compare-fault: $(SYNTH)/$(DESIGN).v
 	@mkdir -p $(ECO_FAULT)
@@ -100,5 +117,19 @@ check-eco-compare-fault: $(SYNTH)/$(DESIGN).v
 	  echo "eco comparison found $$(cat $(ECO_FAULT)/expected.txt) and nothing else, as it must"; \
 	else \
 	  echo "eco comparison: expected $$(cat $(ECO_FAULT)/expected.txt), found $$(cat $(ECO_FAULT)/changed.txt)"; \
+	  exit 1; \
+	fi
+
+check-eco-cut-fault: $(SYNTH_1V1)/$(DESIGN).changed.txt
+	@mkdir -p $(ECO_CUT_FAULT)
+	python3 scripts/eco_cones.py cones $(ECO_LIBRARIES) --old $(SYNTH)/$(DESIGN).v --new $(SYNTH_1V1)/$(DESIGN).v \
+	  --changed $< --output $(ECO_CUT_FAULT)/cones.tsv --check-output $(ECO_CUT_FAULT)/release.v \
+	  --gate-output $(ECO_CUT_FAULT)/eco.v --wrong-cut
+	COMPARE_DIR=$(ECO_CUT_FAULT) CHANGED=$(ECO_CUT_FAULT)/changed.txt yosys -q -c flow/eco_compare.tcl \
+	  > $(ECO_CUT_FAULT)/compare.log 2>&1
+	@if [ -s $(ECO_CUT_FAULT)/changed.txt ]; then \
+	  echo "eco patch check: a wrong cut shows at $$(cat $(ECO_CUT_FAULT)/changed.txt), as it must"; \
+	else \
+	  echo "eco patch check: a wrong cut went unnoticed"; \
 	  exit 1; \
 	fi

@@ -29,8 +29,11 @@ check-views-netlist-fault:
 # LAYOUT PICTURE
 PICTURE ?= $(if $(filter 1.1,$(VERSION)),runs/layout-1v1.png,runs/layout.png)
 
+PICTURE_HIGHLIGHT := $(if $(filter 1.1,$(VERSION)),-rd highlight=$(FINAL)/eco_cells.txt)
+
 picture: $(FINAL)/$(DESIGN).odb
-	klayout -zz -rd layout_def=$(FINAL)/$(DESIGN).def -rd out=$(PICTURE) -r flow/prescot_dsf/picture.py
+	klayout -zz -rd layout_def=$(FINAL)/$(DESIGN).def -rd out=$(PICTURE) $(PICTURE_HIGHLIGHT) \
+	  -r flow/prescot_dsf/picture.py
 
 # CELLS BY CLASS
 .PHONY: report-cells

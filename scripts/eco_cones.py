@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 
@@ -19,7 +20,7 @@ def read_liberty(path, cells):
         match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text)
         if match and depth == 1:
             cell = match.group(1)
-            cells[cell] = {"pins": {}, "sequential": False, "widths": {}}
+            cells[cell] = {"pins": {}, "sequential": False, "widths": {}, "functions": {}}
         elif cell and depth == 2:
             match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", text)
             if match:
@@ -30,6 +31,9 @@ def read_liberty(path, cells):
         match = re.match(r"\s*direction\s*:\s*\"?(\w+)", text)
         if match and pin and depth == pin_depth:
             cells[cell]["pins"][pin] = match.group(1)
+        match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", text)
+        if match and pin and depth == pin_depth:
+            cells[cell]["functions"][pin] = match.group(1)
         depth += text.count("{") - text.count("}")
         if pin and depth < pin_depth:
             pin = None
@@ -45,7 +49,7 @@ def read_lef(path, cells):
         words = line.split()
         if len(words) >= 2 and words[0] == "MACRO":
             macro = words[1]
-            cells[macro] = {"pins": {}, "sequential": True, "widths": {}}
+            cells[macro] = {"pins": {}, "sequential": True, "widths": {}, "functions": {}}
         elif macro and len(words) >= 2 and words[0] == "PIN":
             pin = words[1]
         elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
@@ -312,6 +316,93 @@ def write_cuts(old, new, paths):
     return len(outputs)
 
 
+# SIGNATURES
+# Every net gets the values that its function takes for pseudo-random values
+# of the register, macro and port outputs, which both netlists share by name.
+# A net of the new cone whose values equal those of a release net is cut
+# there, and the comparison of the patched release netlist with the new one
+# proves each such cut afterwards. Nets that are nearly constant over the
+# patterns are not matched, because equal values say little about them.
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+BALANCE = 64
+
+
+def variable(name):
+    digest = b"".join(hashlib.blake2b(("%s:%d" % (name, part)).encode(), digest_size=64).digest()
+                      for part in range(PATTERNS // 512))
+    return int.from_bytes(digest, "little")
+
+
+class Signatures:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.values = {"1'b0": 0, "1'b1": MASK}
+        self.depths = {}
+        self.compiled = {}
+
+    def function(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.compiled:
+            text = self.netlist.cells[cell]["functions"].get(pin)
+            if text is None:
+                raise ConeError("%s has no function for its output %s" % (cell, pin))
+            text = re.sub(r"\b1\b", "MASK", text.replace("!", "~").replace("*", "&").replace("+", "|"))
+            self.compiled[key] = compile(text, "%s/%s" % key, "eval")
+        return self.compiled[key]
+
+    # Nets are evaluated from the cut outwards, without recursion, since the
+    # deepest cones of the design run to hundreds of gates.
+    def value(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(top)
+            if driver is None or self.netlist.sequential(driver[0]):
+                if driver is None and top not in self.netlist.ports:
+                    raise ConeError("net %s has no driver" % top)
+                name = top if driver is None else "%s/%s" % (register_name(driver[0]), driver[1])
+                self.values[top] = variable(name)
+                self.depths[top] = 0
+                stack.pop()
+                continue
+            instance, pin = driver
+            inputs = [(input_pin, input_net) for input_pin, input_net, direction
+                      in self.netlist.pin_nets(instance) if direction != "output"]
+            missing = [input_net for input_pin, input_net in inputs if input_net not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            cell = self.netlist.instances[instance][0]
+            scope = {"MASK": MASK}
+            scope.update((input_pin, self.values[input_net]) for input_pin, input_net in inputs)
+            self.values[top] = eval(self.function(cell, pin), {}, scope) & MASK
+            level = 0 if re.match(BUFFER, cell) else 1
+            self.depths[top] = level + max([self.depths.get(input_net, 0) for input_pin, input_net in inputs] or [0])
+            stack.pop()
+        return self.values[net]
+
+
+# Release nets by their values: each function keeps its shallowest net that a
+# gate drives, as buffers are gone from the database.
+def release_functions(old, signatures):
+    found = {}
+    for net in sorted(old.driver):
+        instance, pin = old.driver[net]
+        if old.sequential(instance) or re.match(BUFFER, old.instances[instance][0]):
+            continue
+        value = signatures.value(net)
+        ones = bin(value).count("1")
+        if ones < BALANCE or ones > PATTERNS - BALANCE:
+            continue
+        if value not in found or signatures.depths[net] < signatures.depths[found[value]]:
+            found[value] = net
+    return found
+
+
 # CONES
 # Synthesis buffers are left out of the copy, as the floorplan removed them from
 # the release netlist, and repair buffers the new nets again.
@@ -319,10 +410,11 @@ BUFFER = r"sg13g2_buf_\d+$"
 
 
 # Each changed input pin of a register gets the fan-in cone of its net in the
-# new netlist, cut at register and macro outputs and at ports. Cells of the
-# cone are copied; nets at the cut are named by what drives them, so that the
-# database finds the same signal.
-def write_cones(old, new, changed, path, stem):
+# new netlist, cut at register and macro outputs, at ports and at nets whose
+# function a release gate already drives. Cells of the cone are copied; nets
+# at the cut are named by what drives them, so that the database finds the
+# same signal. The patched release netlist is built alongside for the proof.
+def write_cones(old, new, changed, path, stem, wrong_cut=False):
     old_registers = sequential_names(old)
     new_registers = sequential_names(new)
     added = sorted(set(new_registers) - set(old_registers))
@@ -330,6 +422,9 @@ def write_cones(old, new, changed, path, stem):
     if removed:
         raise ConeError("registers missing from the new netlist, which the patch does not remove: %s"
                         % ", ".join(removed[:10]))
+    old_signatures = Signatures(old)
+    new_signatures = Signatures(new)
+    functions = release_functions(old, old_signatures)
 
     sinks = []
     for point in changed:
@@ -347,6 +442,12 @@ def write_cones(old, new, changed, path, stem):
     cells = {}
     nets = {}
     rows = []
+    patched = {}   # cut or cone net to its net in the patched release netlist
+    patched_cells = {}
+    matched = []
+
+    def old_net(instance, pin):
+        return dict((name, net) for name, net, direction in old.pin_nets(instance))[pin]
 
     def source(net):
         if net in nets:
@@ -355,9 +456,11 @@ def write_cones(old, new, changed, path, stem):
             raise ConeError("a constant %s reaches a cone" % net)
         if net in new.ports:
             nets[net] = "port:%s" % net
+            patched[nets[net]] = net
             rows.append(("cut", nets[net], "port", net, ""))
         elif net in new.driver:
             instance, pin = new.driver[net]
+            value = None if new.sequential(instance) else new_signatures.value(net)
             if re.match(BUFFER, new.instances[instance][0]):
                 nets[net] = source(dict((name, bit) for name, bit, direction in new.pin_nets(instance))["A"])
             elif new.sequential(instance):
@@ -365,9 +468,21 @@ def write_cones(old, new, changed, path, stem):
                 owner = old_registers.get(register, new_registers[register])
                 netlist = old if register in old_registers else new
                 nets[net] = "register:%s/%s" % (register, pin)
+                patched[nets[net]] = old_net(owner, pin) if register in old_registers else nets[net]
                 rows.append(("cut", nets[net], "register", database_name(netlist, owner), pin))
+            elif value in functions:
+                match = functions[value]
+                if wrong_cut and not matched:
+                    match = sorted(functions.values())[0] if sorted(functions.values())[0] != match \
+                        else sorted(functions.values())[1]
+                owner, owner_pin = old.driver[match]
+                nets[net] = "cell:%s/%s" % (owner, owner_pin)
+                patched[nets[net]] = match
+                matched.append(net)
+                rows.append(("cut", nets[net], "cell", database_name(old, owner), owner_pin))
             else:
                 nets[net] = "%s_net_%d" % (stem, len(nets))
+                patched[nets[net]] = nets[net]
                 rows.append(("net", nets[net], "", "", ""))
                 copy(instance)
         else:
@@ -384,42 +499,78 @@ def write_cones(old, new, changed, path, stem):
             if direction == "output":
                 if net not in nets:
                     nets[net] = "%s_net_%d" % (stem, len(nets))
+                    patched[nets[net]] = nets[net]
                     rows.append(("net", nets[net], "", "", ""))
                 connections.extend([pin, nets[net]])
         for pin, net, direction in new.pin_nets(instance):
             if direction != "output":
                 connections.extend([pin, source(net)])
+        patched_cells[cells[instance]] = (cell, dict(zip(connections[0::2], connections[1::2])))
         rows.append(("cell", cells[instance], cell, " ".join(connections), ""))
 
     clock_pins = {"CLK", "GATE", "GATE_N"}
     reset_pins = {"RESET_B", "SET_B"}
+    patched_registers = {}
     for register in added:
         instance = new_registers[register]
         outputs = []
+        connections = {}
         for pin, net, direction in new.pin_nets(instance):
             if direction == "output":
                 nets[net] = "register:%s/%s" % (register, pin)
+                patched[nets[net]] = nets[net]
+                connections[pin] = nets[net]
                 rows.append(("cut", nets[net], "register", database_name(new, instance), pin))
                 outputs.append("%s=%s" % (pin, database_name(new, net) if net in new.escaped else "-"))
+        patched_registers[instance] = (new.instances[instance][0], connections)
         rows.append(("register", database_name(new, instance), new.instances[instance][0], " ".join(outputs), ""))
+    sink_pins = {}
     for register, pin in sinks:
         instance = new_registers[register]
         owner = database_name(old, old_registers[register]) if register in old_registers \
             else database_name(new, instance)
+        target = old_registers.get(register, instance)
         net = dict((name, net) for name, net, direction in new.pin_nets(instance))[pin]
         if pin in clock_pins or (register not in old_registers and pin in reset_pins):
             if register in old_registers:
                 raise ConeError("the clock of %s changed, which the patch does not handle" % register)
-            partner = database_name(old, old_registers[neighbour(new, old_registers, register, net, pin)])
-            rows.append(("clock" if pin in clock_pins else "reset", owner, pin, partner, ""))
+            partner = old_registers[neighbour(new, old_registers, register, net, pin)]
+            patched_registers[instance][1][pin] = old_net(partner, pin)
+            rows.append(("clock" if pin in clock_pins else "reset", owner, pin, database_name(old, partner), ""))
             continue
-        rows.append(("sink", owner, pin, source(net), "new" if register in added else "changed"))
+        driver = source(net)
+        sink_pins[(target, pin)] = patched[driver]
+        if target in patched_registers:
+            patched_registers[target][1][pin] = patched[driver]
+        rows.append(("sink", owner, pin, driver, "new" if register in added else "changed"))
 
     order = {"register": 0, "cut": 1, "net": 2, "cell": 3, "sink": 4, "clock": 5, "reset": 6}
     with open(path, "w") as stream:
         for row in sorted(rows, key=lambda row: order[row[0]]):
             stream.write("\t".join(row).rstrip("\t") + "\n")
-    return added, sinks, cells
+
+    # PATCHED RELEASE NETLIST
+    # The release netlist with the copied cells and new registers added and
+    # the changed pins moved to the cones. Dead release gates stay, as they
+    # change no compared point.
+    result = object.__new__(Netlist)
+    result.cells = old.cells
+    result.module = old.module
+    result.ports = dict(old.ports)
+    result.port_order = list(old.port_order)
+    result.widths = dict(old.widths)
+    result.escaped = set(old.escaped)
+    result.instances = dict(old.instances)
+    for (target, pin), net in sink_pins.items():
+        if target in old.instances:
+            cell, pins = old.instances[target]
+            pins = dict(pins)
+            pins[pin] = [net]
+            result.instances[target] = (cell, pins)
+    for name, (cell, pins) in list(patched_cells.items()) + list(patched_registers.items()):
+        result.instances[name] = (cell, dict((pin, [patched.get(net, net)]) for pin, net in pins.items()))
+    result.connect()
+    return added, sinks, cells, matched, result
 
 
 # A new register takes its clock and reset from the trees that serve an
@@ -490,6 +641,8 @@ def main():
     parser.add_argument("--stem", default="eco")
     parser.add_argument("--output", required=True)
     parser.add_argument("--gate-output")
+    parser.add_argument("--check-output")
+    parser.add_argument("--wrong-cut", action="store_true")
     arguments = parser.parse_args()
     try:
         cells = libraries(arguments)
@@ -503,11 +656,14 @@ def main():
             print("eco_cones: %d points to compare, %d and %d registers, latches, clock gates and macros" % (
                 points, len(sequential_names(old)), len(sequential_names(new))))
         else:
-            added, sinks, copied = write_cones(old, new, read_changed(arguments.changed), arguments.output,
-                                               arguments.stem)
+            added, sinks, copied, matched, patched = write_cones(
+                old, new, read_changed(arguments.changed), arguments.output, arguments.stem, arguments.wrong_cut)
             changed = sorted({register for register, pin in sinks} - set(added))
-            print("eco_cones: %d changed registers, %d new registers, %d cells in their cones" % (
-                len(changed), len(added), len(copied)))
+            print("eco_cones: %d changed registers, %d new registers, %d cells in their cones, %d cuts at release nets"
+                  % (len(changed), len(added), len(copied), len(matched)))
+            if arguments.check_output:
+                points = write_cuts(patched, new, [arguments.check_output, arguments.gate_output])
+                print("eco_cones: %d points of the patched release netlist to compare" % points)
             for register in changed:
                 print("eco_cones: changed %s" % register)
             for register in added:

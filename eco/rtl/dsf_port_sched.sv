@@ -125,11 +125,12 @@ module dsf_port_sched
   assign class_data = eligible & data_pending;
   assign class_rest = eligible & map_pending;
 
+  // The overdue class is chosen apart from the others and selected last, so
+  // the release's priority and rotation stay as they were on the long path
+  // from the credit counts.
   always_comb begin
     if (class_sync != '0) begin
       candidates = class_sync;
-    end else if (class_overdue != '0) begin
-      candidates = class_overdue;
     end else if (class_map != '0) begin
       candidates = class_map;
     end else if (class_data != '0) begin
@@ -142,29 +143,44 @@ module dsf_port_sched
   // ROUND ROBIN
   logic [2:0] last;
   logic [2:0] choice;
+  logic [2:0] choice_plain;
   logic       found;
 
+  always_comb begin
+    logic [2:0] index;
+    choice_plain = last;
+    found = 1'b0;
+    for (int offset = PORT_CHANNELS; offset >= 1; offset--) begin
+      index = last + 3'(offset);
+      if (candidates[index]) begin
+        choice_plain = index;
+        found = 1'b1;
+      end
+    end
+  end
+
   // Overdue channels take turns behind a pointer of their own, which SYNC
-  // picks do not move, so each waits for at most one turn of the others.
+  // picks do not move, so each waits for at most one turn of the others. An
+  // overdue channel has work and no SYNC is due, so some class of the others
+  // is not empty and found holds on an overdue turn too.
   logic [2:0] last_overdue;
+  logic [2:0] choice_overdue;
   logic       overdue_turn;
 
   assign overdue_turn = class_sync == '0 && class_overdue != '0;
 
   always_comb begin
-    logic [2:0] start;
     logic [2:0] index;
-    start = overdue_turn ? last_overdue : last;
-    choice = start;
-    found = 1'b0;
+    choice_overdue = last_overdue;
     for (int offset = PORT_CHANNELS; offset >= 1; offset--) begin
-      index = start + 3'(offset);
-      if (candidates[index]) begin
-        choice = index;
-        found = 1'b1;
+      index = last_overdue + 3'(offset);
+      if (class_overdue[index]) begin
+        choice_overdue = index;
       end
     end
   end
+
+  assign choice = overdue_turn ? choice_overdue : choice_plain;
 
   // A pick is withdrawn for one cycle after each accept, so the next choice
   // sees the updated pending count.

@@ -7,7 +7,7 @@ set step [flow_env ECO_STEP]
 set ::clock_tree_built 1
 
 # The release's ECO script runs its steps when sourced, so only its
-# procedures are taken from it: flow_eco_start and flow_eco_reroute.
+# procedures are taken from it: flow_eco_start and flow_eco_unroute_violations.
 set stream [open flow/prescot_dsf/eco.tcl]
 set command ""
 foreach line [split [read $stream] "\n"] {
@@ -23,9 +23,46 @@ close $stream
 
 set fanout_limit 8
 set leaf_reach 60.0     ;# um, the tree's sink cluster diameter
-set spread_bin 20.0     ;# um
-set spread_density 0.7
+set placement_density 0.7
+set cut_reach 25.0      ;# um, new loads further from a release driver go behind a buffer
 set diode_cell sg13g2_antennanp
+
+# REROUTE
+# The release's reroute, but for the antenna rounds. A diode's net is routed
+# again by the global router, which marked the guides congested where the
+# incremental route had been allowed its congestion, and the detailed router
+# then refused them all (DRT-0352). The rounds allow the same congestion.
+proc eco_reroute {pins_before stage} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [flow_net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets rerouted"
+  global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/$stage.congestion.rpt
+  detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  for {set round 0} {$round < 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+    flow_eco_unroute_violations $::flow_dir/$stage.drc.rpt
+    detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  }
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+    detailed_route -output_drc $::flow_dir/$stage.drc.rpt -verbose 1
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    flow_fail "$stage: detailed route ends with $violations violations, see $::flow_dir/$stage.drc.rpt"
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+}
 
 # Loads of a net, antenna diodes left out as sign-off counts fanout
 proc eco_loads {net} {
@@ -542,132 +579,22 @@ if {$step eq "patch"} {
   }
   puts "eco: [llength $removed] cells removed: [lsort $removed]"
 
-  # SEED PLACES
-  # Each new cell goes to the mean place of what it connects to, repeated
-  # until the cones settle. An existing net counts by its driver alone, and
-  # the cones lie among the registers that they read and feed.
-  set movable [dict create]
+  # PLACEMENT
+  # The new cells are placed by the global placer with every existing cell
+  # locked, and legalized further down with the tree twins and cut buffers.
+  # Set at the mean place of their neighbours and spread over free bins
+  # instead, the cells of one chain landed up to 180 um apart, and the worst
+  # pick path missed by 0.64 ns on estimated wires against +0.21 ns here.
+  set held {}
   foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]]} {
-      dict set movable [$inst getName] $inst
+    if {[dict exists $start [$inst getName]]} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
     }
   }
-  set anchors [dict create]
-  set links [dict create]
-  dict for {name inst} $movable {
-    set points {}
-    set partners {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        set other_name [$other_inst getName]
-        if {$other_name eq $name} {
-          continue
-        }
-        if {[dict exists $movable $other_name]} {
-          lappend partners $other_name
-        } elseif {![dict exists $cut_nets [$net getName]] || [$other isOutputSignal]} {
-          lappend points [$other_inst getLocation]
-        }
-      }
-    }
-    dict set anchors $name $points
-    dict set links $name $partners
-  }
-  set xs {}
-  set ys {}
-  dict for {name points} $anchors {
-    foreach point $points {
-      lappend xs [lindex $point 0]
-      lappend ys [lindex $point 1]
-    }
-  }
-  set center [list [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-  dict for {name inst} $movable {
-    set place($name) $center
-  }
-  for {set round 0} {$round < 40} {incr round} {
-    dict for {name inst} $movable {
-      set points [dict get $anchors $name]
-      foreach partner [dict get $links $name] {
-        lappend points $place($partner)
-      }
-      if {[llength $points]} {
-        set x [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
-        set y [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
-        set next($name) [list [expr {round($x)}] [expr {round($y)}]]
-      } else {
-        set next($name) $place($name)
-      }
-    }
-    array set place [array get next]
-  }
-
-  # SPREAD
-  # The seeds crowd where the cones meet. Legalized there, the new cells took
-  # every free site of the area, and the router still had 1,056 violations
-  # after its fifth pass. Each new cell goes to the nearest bin whose cells
-  # keep under the spread density, counted with the existing cells and
-  # macros.
-  set bin [ord::microns_to_dbu $spread_bin]
-  set capacity [expr {$spread_density * $bin * $bin}]
-  set core [$block getCoreArea]
-  array set used {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $movable [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $bin}]} {$column <= ([$box xMax] - 1) / $bin} {incr column} {
-      for {set row [expr {[$box yMin] / $bin}]} {$row <= ([$box yMax] - 1) / $bin} {incr row} {
-        set overlap [expr {double(min([$box xMax], ($column + 1) * $bin) - max([$box xMin], $column * $bin))
-          * (min([$box yMax], ($row + 1) * $bin) - max([$box yMin], $row * $bin))}]
-        set used($column,$row) [expr {[info exists used($column,$row)] ? $used($column,$row) + $overlap : $overlap}]
-      }
-    }
-  }
-  set bin_columns [list [expr {[$core xMin] / $bin + 1}] [expr {[$core xMax] / $bin - 1}]]
-  set bin_rows [list [expr {[$core yMin] / $bin + 1}] [expr {[$core yMax] / $bin - 1}]]
-  foreach name [lsort [dict keys $movable]] {
-    set master [[dict get $movable $name] getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    lassign $place($name) x y
-    set best ""
-    for {set ring 0} {$ring < 40 && $best eq ""} {incr ring} {
-      set best_distance ""
-      for {set column [expr {$x / $bin - $ring}]} {$column <= $x / $bin + $ring} {incr column} {
-        for {set row [expr {$y / $bin - $ring}]} {$row <= $y / $bin + $ring} {incr row} {
-          if {max(abs($column - $x / $bin), abs($row - $y / $bin)) != $ring
-              || $column < [lindex $bin_columns 0] || $column > [lindex $bin_columns 1]
-              || $row < [lindex $bin_rows 0] || $row > [lindex $bin_rows 1]} {
-            continue
-          }
-          set load [expr {[info exists used($column,$row)] ? $used($column,$row) : 0.0}]
-          if {$load + $area > $capacity} {
-            continue
-          }
-          set distance [expr {abs(($column + 0.5) * $bin - $x) + abs(($row + 0.5) * $bin - $y)}]
-          if {$best_distance eq "" || $distance < $best_distance} {
-            set best [list $column $row]
-            set best_distance $distance
-          }
-        }
-      }
-    }
-    if {$best eq ""} {
-      flow_fail "no room for $name within 40 bins of its seed"
-    }
-    lassign $best column row
-    set used($column,$row) [expr {[info exists used($column,$row)] ? $used($column,$row) + $area : $area}]
-    set x [expr {min(max($x, $column * $bin), ($column + 1) * $bin - [$master getWidth])}]
-    set y [expr {min(max($y, $row * $bin), ($row + 1) * $bin - [$master getHeight])}]
-    [dict get $movable $name] setLocation [expr {round($x)}] [expr {round($y)}]
-    [dict get $movable $name] setPlacementStatus PLACED
+  global_placement -density $placement_density -pad_left 0 -pad_right 0 -skip_io
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
   }
 
   # CLOCK AND RESET
@@ -784,14 +711,20 @@ if {$step eq "patch"} {
   dict for {net_name loads} $chosen {
     set net [$block findNet $net_name]
     set existing [lmap iterm [eco_loads $net] { if {$iterm in $loads} continue; set iterm }]
-    if {[llength $loads] < 3 && [llength $existing] + [llength $loads] <= $fanout_limit} {
+    set driver [flow_net_driver $net]
+    set far 0
+    foreach iterm $loads {
+      if {$driver ne "" && [eco_distance $driver {*}[[$iterm getInst] getLocation]] > [ord::microns_to_dbu $cut_reach]} {
+        set far 1
+      }
+    }
+    if {!$far && [llength $loads] < 3 && [llength $existing] + [llength $loads] <= $fanout_limit} {
       continue
     }
     set moved [lrange $existing 0 [expr {[llength $existing] - $fanout_limit}]]
     set pins [lmap iterm [concat $loads $moved] {
       sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
-    set driver [flow_net_driver $net]
     if {$driver ne ""} {
       lassign [$driver getLocation] driver_x driver_y
       set location [list [flow_um $driver_x] [flow_um $driver_y]]
@@ -835,7 +768,7 @@ if {$step eq "patch"} {
       incr rerouted
     }
   }
-  flow_eco_reroute $pins_before 8_1_patch
+  eco_reroute $pins_before 8_1_patch
   set antennas [check_antennas]
   if {$antennas} {
     flow_fail "8_1_patch: $antennas antenna violations after the repair rounds"
@@ -996,7 +929,7 @@ if {[dict exists $rounds $step]} {
       incr rerouted
     }
   }
-  flow_eco_reroute $pins_before $name
+  eco_reroute $pins_before $name
   set antennas [check_antennas]
   if {$antennas} {
     flow_fail "$name: $antennas antenna violations after the repair rounds"
