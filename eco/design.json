@@ -85,6 +85,7 @@
       "+test=review",
       "+test=review_stamps",
       "+test=data_wait",
+      "+test=overdue_order",
       "+test=scan_mode"
     ]
   },

@@ -144,3 +144,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/overdue_compare.patch"
 fails = "bench"
+
+# The overdue turn order, which the bench's overdue_order run checks at the
+# pins (the rotation mutant that survived the wait monitor)
+[[fault]]
+patch = "tests/faults/overdue_rotation.patch"
+fails = "bench"

@@ -23,7 +23,8 @@ close $stream
 
 set fanout_limit 8
 set leaf_reach 60.0     ;# um, the tree's sink cluster diameter
-set placement_density 0.7
+set spread_bin 20.0     ;# um
+set spread_density 0.7
 set cut_reach 25.0      ;# um, new loads further from a release driver go behind a buffer
 set diode_cell sg13g2_antennanp
 
@@ -579,12 +580,169 @@ if {$step eq "patch"} {
   }
   puts "eco: [llength $removed] cells removed: [lsort $removed]"
 
+  # SEED PLACES
+  # Each new cell goes to the mean place of what it connects to, repeated
+  # until the cones settle. An existing net counts by its driver alone, and
+  # the cones lie among the registers that they read and feed.
+  set movable [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+      dict set movable [$inst getName] $inst
+    }
+  }
+  set anchors [dict create]
+  set links [dict create]
+  dict for {name inst} $movable {
+    set points {}
+    set partners {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $movable $other_name]} {
+          lappend partners $other_name
+        } elseif {![dict exists $cut_nets [$net getName]] || [$other isOutputSignal]} {
+          lappend points [$other_inst getLocation]
+        }
+      }
+    }
+    dict set anchors $name $points
+    dict set links $name $partners
+  }
+  set xs {}
+  set ys {}
+  dict for {name points} $anchors {
+    foreach point $points {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+  }
+  set center [list [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+
+  # A cell starts at the mean of its fixed neighbours, or of the cells placed
+  # before it, outwards from the fixed ones. Started all at the common
+  # centre, the middle of a 20-gate chain had not left it after 40 rounds,
+  # and one path ran 500 um out and back.
+  set pending [lsort [dict keys $movable]]
+  while {[llength $pending]} {
+    set waiting {}
+    foreach name $pending {
+      set points [dict get $anchors $name]
+      foreach partner [dict get $links $name] {
+        if {[info exists place($partner)]} {
+          lappend points $place($partner)
+        }
+      }
+      if {[llength $points]} {
+        set x [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+        set seed($name) [list [expr {round($x)}] [expr {round($y)}]]
+      } else {
+        lappend waiting $name
+      }
+    }
+    foreach name [array names seed] {
+      set place($name) $seed($name)
+    }
+    array unset seed
+    if {[llength $waiting] == [llength $pending]} {
+      foreach name $waiting {
+        set place($name) $center
+      }
+      break
+    }
+    set pending $waiting
+  }
+  for {set round 0} {$round < 200} {incr round} {
+    dict for {name inst} $movable {
+      set points [dict get $anchors $name]
+      foreach partner [dict get $links $name] {
+        lappend points $place($partner)
+      }
+      if {[llength $points]} {
+        set x [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+        set place($name) [list [expr {round($x)}] [expr {round($y)}]]
+      }
+    }
+  }
+
+  # SPREAD
+  # The seeds crowd where the cones meet. Legalized there, the new cells took
+  # every free site of the area, and the router still had 1,056 violations
+  # after its fifth pass. Each new cell goes to the nearest bin whose cells
+  # keep under the spread density, counted with the existing cells and
+  # macros.
+  set bin [ord::microns_to_dbu $spread_bin]
+  set capacity [expr {$spread_density * $bin * $bin}]
+  set core [$block getCoreArea]
+  array set used {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $bin}]} {$column <= ([$box xMax] - 1) / $bin} {incr column} {
+      for {set row [expr {[$box yMin] / $bin}]} {$row <= ([$box yMax] - 1) / $bin} {incr row} {
+        set overlap [expr {double(min([$box xMax], ($column + 1) * $bin) - max([$box xMin], $column * $bin))
+          * (min([$box yMax], ($row + 1) * $bin) - max([$box yMin], $row * $bin))}]
+        set used($column,$row) [expr {[info exists used($column,$row)] ? $used($column,$row) + $overlap : $overlap}]
+      }
+    }
+  }
+  set bin_columns [list [expr {[$core xMin] / $bin + 1}] [expr {[$core xMax] / $bin - 1}]]
+  set bin_rows [list [expr {[$core yMin] / $bin + 1}] [expr {[$core yMax] / $bin - 1}]]
+  foreach name [lsort [dict keys $movable]] {
+    set master [[dict get $movable $name] getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lassign $place($name) x y
+    set best ""
+    for {set ring 0} {$ring < 40 && $best eq ""} {incr ring} {
+      set best_distance ""
+      for {set column [expr {$x / $bin - $ring}]} {$column <= $x / $bin + $ring} {incr column} {
+        for {set row [expr {$y / $bin - $ring}]} {$row <= $y / $bin + $ring} {incr row} {
+          if {max(abs($column - $x / $bin), abs($row - $y / $bin)) != $ring
+              || $column < [lindex $bin_columns 0] || $column > [lindex $bin_columns 1]
+              || $row < [lindex $bin_rows 0] || $row > [lindex $bin_rows 1]} {
+            continue
+          }
+          set load [expr {[info exists used($column,$row)] ? $used($column,$row) : 0.0}]
+          if {$load + $area > $capacity} {
+            continue
+          }
+          set distance [expr {abs(($column + 0.5) * $bin - $x) + abs(($row + 0.5) * $bin - $y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $column $row]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      flow_fail "no room for $name within 40 bins of its seed"
+    }
+    lassign $best column row
+    set used($column,$row) [expr {[info exists used($column,$row)] ? $used($column,$row) + $area : $area}]
+    set x [expr {min(max($x, $column * $bin), ($column + 1) * $bin - [$master getWidth])}]
+    set y [expr {min(max($y, $row * $bin), ($row + 1) * $bin - [$master getHeight])}]
+    [dict get $movable $name] setLocation [expr {round($x)}] [expr {round($y)}]
+    [dict get $movable $name] setPlacementStatus PLACED
+  }
+
   # PLACEMENT
-  # The new cells are placed by the global placer with every existing cell
-  # locked, and legalized further down with the tree twins and cut buffers.
-  # Set at the mean place of their neighbours and spread over free bins
-  # instead, the cells of one chain landed up to 180 um apart, and the worst
-  # pick path missed by 0.64 ns on estimated wires against +0.21 ns here.
+  # The global placer spreads the new cells from their seeds, with every
+  # existing cell locked. Spread over free bins alone, the cells of one chain
+  # landed up to 180 um apart and the worst pick path missed by 0.64 ns on
+  # estimated wires, against +0.21 ns here. Started from no seeds, the placer
+  # gave -1.63 ns after repair.
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} {
@@ -592,7 +750,7 @@ if {$step eq "patch"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  global_placement -density $placement_density -pad_left 0 -pad_right 0 -skip_io
+  global_placement -density $spread_density -pad_left 0 -pad_right 0 -skip_io
   foreach {inst status} $held {
     $inst setPlacementStatus $status
   }
