@@ -21,7 +21,13 @@ gds = "$build/prescot_dsf_1v1/final/prescot_dsf.gds"
 start = "$build/prescot_dsf/final/prescot_dsf.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_*", "u_frame_engine.g_thread*.u_sched.wait_count*", "u_frame_engine.g_thread*.u_sched.last_overdue*",
-          "u_frame_engine.g_thread*.u_sched.pick_overdue*", "u_frame_engine.g_thread*.u_sched.pick_sync*"]
+          "u_frame_engine.g_thread*.u_sched.pick_overdue*", "u_frame_engine.g_thread*.u_sched.pick_sync*",
+          # the release cells that the patch sweeps (8_1_patch, record 27)
+          "_53022_", "_53025_", "_53027_", "_53028_", "_53036_", "_53037_", "_53038_", "_53040_",
+          "_53041_", "_57687_", "_57755_", "_57756_", "_57757_", "_57759_", "_57762_", "_57763_",
+          "_57764_", "_57772_", "_57773_", "_57774_", "_57779_", "_57780_", "_66818_", "_66819_",
+          "_66820_", "_66821_", "_66822_", "_66823_", "_66824_", "_67606_", "_67607_", "_67608_",
+          "_67609_", "_67610_", "_67611_", "place17829"]
 reason = "the functional ECO of release 1.1 adds the port scheduler's new registers and the cones of its changed registers, and removes the old cones' cells that no longer drive anything"
 
 [[macro]]
