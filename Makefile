@@ -219,6 +219,10 @@ check-clocks: $(FINAL)/$(DESIGN).odb
 check-scan: $(FINAL)/$(DESIGN).gds
 	bash tests/run_scan_shift.sh $(FINAL)/$(DESIGN).v
 
+# The scan check must fail on a chain cut at a scan input and on a fork.
+check-scan-fault: $(FINAL)/$(DESIGN).gds
+	bash tests/faults/check_scan_bad.sh $(FINAL)/$(DESIGN).v
+
 check-fourstate: $(FINAL)/$(DESIGN).gds
 	bash tests/run_fourstate.sh $(FINAL)/$(DESIGN).v
 

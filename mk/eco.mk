@@ -87,7 +87,9 @@ $(PNR_1V1)/8_5_report.tsv: $(PNR_1V1)/8_4_shift.odb $(ECO_SCRIPT)
 	cat $@
 
 # FINAL DATABASE AND GDS OF RELEASE 1.1
-$(FINAL_1V1)/$(DESIGN).odb: $(PNR_1V1)/8_5_report.tsv flow/prescot_dsf/final.tcl
+# Release 1.0's final database and GDS are built too, since the frozen table
+# of the 1.1 sign-off compares with them.
+$(FINAL_1V1)/$(DESIGN).odb: $(PNR_1V1)/8_5_report.tsv flow/prescot_dsf/final.tcl $(FINAL_1V0)/$(DESIGN).gds
 	@mkdir -p $(FINAL_1V1)
 	$(call run_stage,8_6_final,FLOW_DIR=$(PNR_1V1) FINAL_DIR=$(FINAL_1V1) FINAL_FROM=8_4_shift \
 	  openroad -no_init -exit flow/prescot_dsf/final.tcl)

@@ -77,10 +77,14 @@ text = open(netlist_path).read()
 text = re.sub(r'//[^\n]*|/\*.*?\*/', ' ', text, flags=re.S)
 
 
+# An escaped name ends at white space, and a bit select may follow it: the
+# ECO's new registers drive bits of escaped buses.
 def net_name(token):
     token = token.strip()
     if token.startswith('\\'):
-        return token.split()[0]
+        name, _, rest = token.partition(' ')
+        rest = re.sub(r'\s+', '', rest)
+        return f'{name} {rest}' if rest.startswith('[') else name
     return re.sub(r'\s+', '', token)
 
 
