@@ -560,7 +560,13 @@ access.
      - clk_half, clk_quarter
 
 The chains hold 7538 of the 7547 registers. The three divider flops and the six
-synchronizer stages of the domain resets stay out. The chains are stitched by location after global placement, ordered by clock
+synchronizer stages of the domain resets stay out.
+
+Release 1.1 adds 90 scheduler flops, each stitched in just ahead of its nearest
+neighbour on the same clock tree, so no chain changes its trees, its lockup latches
+or its ends. In record 27, 74 of them went to chain 3 and 16 to chain 4, which hold
+1016 and 958 scan flops, and the chains hold 7628 of the 7637 registers. A tester's
+shift takes 1016 scan_clk cycles in release 1.1 instead of 943. The chains are stitched by location after global placement, ordered by clock
 tree, and cut at equal lengths. A lockup latch (sg13g2_dllrq_1) sits where a chain passes
 from one tree to the next. It is open while the launching flop's clock is low, so it
 passes the bit half a cycle late and holds it across the next rising edge, whatever the

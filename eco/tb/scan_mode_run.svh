@@ -1,14 +1,15 @@
   // SCAN-MODE RUN
   localparam real SCAN_PERIOD = 40.0;
   localparam int SCAN_READS = 4;
-  localparam int FLUSH_EDGES = 1200;         // per level
-  localparam int FLUSH_LATENCY_MAX = 1000;
+  localparam int FLUSH_EDGES = 1300;         // per level
+  localparam int FLUSH_LATENCY_MAX = 1100;
 
-  // A level reaches scan_out after as many rising edges as its chain has flops (942 or
-  // 943), since a lockup latch passes it within the cycle. A zero-delay netlist can let a
-  // flop take its neighbour's new value on the same edge, which only shortens the
-  // latency, so every arrival from 1 to FLUSH_LATENCY_MAX edges is accepted. The bound
-  // leaves room for 57 more flops per chain, and each level is held 200 edges longer.
+  // A level reaches scan_out after as many rising edges as its chain has flops (942 to
+  // 1016 in release 1.1, whose new flops went to chains 3 and 4), since a lockup latch
+  // passes it within the cycle. A zero-delay netlist can let a flop take its neighbour's
+  // new value on the same edge, which only shortens the latency, so every arrival from 1
+  // to FLUSH_LATENCY_MAX edges is accepted. The bound leaves room for 84 more flops in
+  // the longest chain, and each level is held 200 edges longer.
 
   realtime scan_rise_time;
   bit scan_started;
