@@ -456,8 +456,10 @@ if {$step eq "patch"} {
     if {[$block findInst $name] ne "NULL"} {
       flow_fail "$name is already in the database"
     }
+    # The output names keep the release's escaped brackets, which a Tcl list
+    # would strip, so that netlist and SPEF name each output as a scalar.
     set inst [odb::dbInst_create $block [[lindex $neighbours 0] getMaster] $name]
-    foreach output $outputs {
+    foreach output [split $outputs " "] {
       lassign [split $output =] pin net_name
       if {$net_name eq "-"} {
         set net_name "[regsub {\$_[A-Z0-9_]+_$} $name ""]_[string tolower $pin]"
