@@ -28,3 +28,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 24,make signoff of c81e1d1 on a clean make final of 528d844 (frozen RTL and outline; pin order; SIGNOFF OPEN: slew at two SRAM inputs pending; own checks pass),0.152,0.000,0.039,0,0,984983,51845,24-frozen-rtl-signoff.rst
 25,clean-checkout make signoff RELEASE=1 of 05338c2 (release 1.0; fifth ECO round for SRAM input slew; SIGNOFF PASS with --release; own checks and view read-backs pass),0.153,0.000,0.039,0,0,985092,51849,25-release-1.0.rst
 26,functional ECO of release 1.1 on a copy of record 25's build: 8_2_setup after repair on extracted wires (stopped at DRT-0352 before saving; 8_1_patch added 2074 cells and removed 78),-3.331,-17.316,,,0,,53845,26-release-1.1-scheduler-rule.rst
+27,functional ECO of release 1.1 on a copy of record 25's build (parallel rotations; cones cut at release nets; global placement of the new cells): make eco then signoff --record (30 passed; gatesim passed in a second --only run after the scan-mode bound; views' netlist read-back failed on the new output names),0.038,0.000,0.039,,0,1001286,53081,27-release-1.1-eco.rst

@@ -26,8 +26,8 @@ release 1.0's flow through global placement (4 threads) with the floorplan,
 pin-order and scan check, the fault tests of that check and of the floorplan's
 utilization gate, and `signoff run --early` on the placed database. The four
 parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
-printed whole when the part ends. `.ci/run` calls it; a clean run of fa25cc1
-with an empty HOME passed in 1022 s on a loaded machine (record 26).
+printed whole when the part ends. `.ci/run` calls it; a clean run of 447b2c3
+with an empty HOME passed in 1073 s on a loaded machine (record 27).
 
 ## Two releases
 
@@ -160,7 +160,7 @@ release build's figures, written by a `--record --only` run on that build
 Open at the release: the items listed under Open below. None of them is a
 sign-off item, and no sign-off item is pending (signoff/pending is removed).
 
-## Release 1.1 (in progress)
+## Release 1.1 (not yet released)
 
 Release 1.1 gives the port scheduler a bound on every channel's wait (the
 specification, Credits and scheduling, Wait bound): a data channel with credit
@@ -168,19 +168,37 @@ and a frame, and a channel with a MAP pending, is picked within 24 packet slots
 of its port without SYNCs and 38 with them. Its RTL is eco/rtl, its bench
 eco/tb and its sign-off configuration signoff/prescot_dsf_1v1.toml, which
 includes the same locked limits as release 1.0 and adds a `[frozen]` table on
-release 1.0's final database. It is not signed off, and release 1.0 stays the
-current release.
+release 1.0's final database. The ECO closes timing on a copy of record 25's
+build (record 27), but its release run has not been made, so release 1.0 stays
+the current release.
 
 | item | state | run |
 |---|---|---|
 | rule, bounds and derivation in the specification; review table row S4 | done | 072aaf6 |
-| 1.1 RTL (eco/rtl/dsf_port_sched.sv) and design file | done | 072aaf6 |
-| `make regress` on the 1.1 RTL and bench, seeds 1 to 10 | 90 of 90 (nine runs) | record 26 |
-| seeds 11 to 30, release bench | 126 of 140 on 1.1, 122 of 140 on 1.0 | record 26 |
-| bench: wait monitor at the pins, directed case from `review` seed 6, scan-mode run | done | record 26 |
-| function sign-off of the 1.1 configuration | lock, design, bench, coverage (99.9% lines and branches), mutants (28 of 30, 18 of 20; survivor 24 of release 1.0 now caught) and faults (both patches of the rule caught) pass; SIGNOFF PARTIAL, the other checks not run | record 26 |
-| functional ECO stage (`make eco`) | scripted; on a copy of record 25's build the patch adds 2,074 cells, removes 78, moves none and routes to DRC 0; setup at slow is -3.331 ns after the first repair round, which then stops at DRT-0352 in its antenna round | record 26 |
-| timing, checks and views of 1.1; release run | not run | |
+| 1.1 RTL (eco/rtl/dsf_port_sched.sv), with the overdue rotation apart from the others (same next state, proved by Yosys) | done | 4876fb1, record 27 |
+| `make regress` on the 1.1 RTL and bench, seeds 1 to 10 | 90 of 90 (the nine runs before `overdue_order`; longest data wait 20 slots), and `overdue_order` alone at seeds 1 to 10 | record 27 |
+| bench: wait monitor at the pins, directed case from `review` seed 6, overdue turn order, scan-mode run | done; the overdue order run catches the rotation mutant that survived | 95376a8, record 27 |
+| functional ECO stage (`make eco`) | 1,268 cells added, 36 removed, none resized or moved, 1,572 nets rerouted, DRC 0; setup +0.038 ns at slow, hold +0.039 ns at fast | record 27 |
+| sign-off of 1.1 on that build | every check passed, in two runs: the full run failed only gatesim (the scan-mode run's flush bound, written for chains of 943 flops), which passes with the bound mended; never one run with SIGNOFF PASS | record 27 |
+| own checks and views of 1.1 | every own check passes; the views' netlist and SDC read-backs failed on the new registers' output names, which the ECO keeps escaped since 3056359 (its rerun is in record 27) | record 27 |
+| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not run | |
+
+| figure | release 1.1 (record 27) |
+|---|---|
+| setup slack, slow, func | +0.038 ns |
+| hold slack, fast | +0.039 ns |
+| latest insertion, slow | 2.629 ns |
+| skew in a domain, slow | 0.525 ns (clk_core) |
+| worst crossing, slow | 0.444 ns |
+| worst SRAM input slew, slow | 0.468 ns |
+| placed cells, cell area | 53,081, 1,001,286 um2 |
+| die area | 3,833,929 um2 |
+| power, workload | 41.51 mW |
+| static IR drop | 0.27% |
+| DRC violations | 0 |
+| coverage | 99.87% lines, 99.86% branches |
+| mutants | 27 of 30, 18 of 20 control |
+| scan | 8 chains: 942, 943, 942, 1016, 958, 943, 942, 942 flops |
 
 ## Closed and open
 
@@ -198,7 +216,7 @@ chains, reset trees, clock trees, wire parasitics fitted to extraction and
 ECO rounds on extracted parasitics; the hand-off views (stand-alone SDC per
 mode, Liberty with arcs at every signal port, abstract LEF, SPEF, netlist,
 pin table), each read back with a fault test in `make signoff`; the
-integration notes; `make regress`; CI in about 17 minutes (record 26); the
+integration notes; `make regress`; CI in about 18 minutes (record 27); the
 own checks, each with a fault test; the SRAM input slew, mended by the fifth
 ECO round; release 1.0 (record 25, SIGNOFF PASS with the release bars).
 
@@ -211,10 +229,19 @@ Open:
 - Release 1.0 (the current release): `make regress` fails at `review` seed 6
   (channel 7 stops sending for 12,000 cycles while MAP-class picks go first),
   69 of 70 on 85de67a, because a data channel's wait behind other channels'
-  MAPs has no bound. Release 1.1 bounds it (90 of 90 at seeds 1 to 10,
-  record 26) but is not signed off: the ECO's setup at slow misses by 3.3 ns
-  after its first repair round, and its timing, own checks, views and release
-  run are not done.
+  MAPs has no bound. Release 1.1 bounds it (90 of 90 at seeds 1 to 10) and its
+  ECO closes timing on a copy of record 25's build (record 27), but its release
+  run from an empty build has not been made.
+- Release 1.1's setup margin at slow is 0.038 ns (release 1.0: 0.153 ns), on
+  the pick paths of the schedulers.
+- The ECO names its new flops' output nets as bits of escaped buses (such as
+  `\u_frame_engine.g_thread[1].u_sched.wait_count [19]`), where release 1.0's
+  netlist has escaped scalars. Sign-off reads them as it should; the scan check
+  did not until record 27.
+- `make signoff VERSION=1.1` on a build carried from another run rebuilds
+  release 1.0 unless its files are up to date, because make's `-o` does not
+  reach the sub-makes of the own checks and views. Record 27 ran their
+  commands one by one.
 - Seeds 11 to 30 (record 26): 13 runs fail on both releases at the same cycle
   (MAP limits after a domain reset, two MAP frames that differ, two channels
   that stop after a reset, the MAP stream stall of the first `maps` case), none
@@ -234,9 +261,8 @@ Open:
   in an -O1 build. The cause is not found.
 - The pin-level wait monitor leaves out a channel whose last packet ended
   inside a MAP, since the token is not seen at the pins.
-- The 1.1 bench's runs take 43 s together, over the 40 s that sign-off asks
-  for, and CI's function part now builds and judges the 1.1 bench: CI took
-  1022 s on a loaded machine (record 26), against 769 s before.
+- The 1.1 bench's runs take 55 s together (record 27), over the 40 s that
+  sign-off asks for, and CI's function part builds and judges the 1.1 bench.
 - Not checked at the release: the kit's extra DRC rules (the sign-off
   command leaves them out of a release over 10,000 cells) and density; the
   SRAMs inside (black boxes in DRC and LVS); glitch power; a scan capture
