@@ -316,7 +316,10 @@ Release 1.1 answers this miss with the wait count of row S4. Its bench (the
 release bench with a wait monitor at the pins, the limits derived again from
 the wait bound, a directed case made from ``review`` seed 6 and a scan-mode
 run) passes 90 of 90 runs at seeds 1 to 10, and the scheduler's own monitor
-saw no wait over 20 slots. At seeds 11 to 30 both releases fail 13 runs of the
+saw no wait over 20 slots. With the overdue rotation apart from the others, a
+mutant of its offset survived those runs, and the ``overdue_order`` run now
+checks at the pins that three channels overdue in one slot go in the order of
+the overdue pointer (record 27). At seeds 11 to 30 both releases fail 13 runs of the
 release bench at the same cycles (MAP limits after a domain reset, two MAP
 frames that differ, two channels that stop after a reset, and the MAP stall
 of the first ``maps`` case). These are not traced yet.

@@ -298,7 +298,16 @@ scan check had merged the same bus bits into one net and reported forks in
 chains 3 and 4, and now keeps the bit select. The patch keeps the escaped names
 since 3056359. Whether sign-off's own timing lost these nets' parasitics is not
 known: its setup figure (+0.038 ns) equals that of the ECO's last check, which
-reads its SPEF into the database, where the names match. ECO3_RESULT
+reads its SPEF into the database, where the names match.
+
+The ECO ran again with the fix, from the same inputs on a second copy of the
+build (8 threads). Every figure of its stage reports equals the first run's
+(8_1_patch, 8_2_setup and the three checks of 8_5, compared line by line), and
+the netlist names each new output as an escaped scalar. On that run the scan
+check passes as above, the LEF read-back passes, and the netlist read-back
+passes at every corner (no SPEF warning, 16 drivers unannotated, each driving
+no load, as in release 1.0). Sign-off, the other own checks, the other views
+and their read-backs were not run on it.
 
 The layout picture (runs/layout-1v1.png) was drawn from this run's final
 database. The ECO's cells sit in two clusters in the frame engine, one beside
@@ -317,10 +326,9 @@ Not run or open
   1.0 (stopped, the floorplan rewritten equal to record 25's). The same
   commands ran one by one with release 1.0's files held old.
 - Setup at slow has 0.038 ns of margin, against 0.153 ns in release 1.0.
-- The new flops' output nets are named as bits of escaped buses (for example
-  ``\u_frame_engine.g_thread[1].u_sched.wait_count [19]``), where release 1.0
-  names each register's output as an escaped scalar. The scan check merged
-  such bits into one net and reported forks in chains 3 and 4 until it was
-  fixed to keep the bit select. It has a fault test now (a cut chain and a
-  forked scan input).
+- The sign-off figures in runs/signoff.csv come from the first run, whose
+  netlist named the new outputs as bus bits. The second run's stage figures
+  are equal, but sign-off has not judged it.
+- The hand-off SDC's read-back and its fault test were not run again after
+  the fix of the names.
 - The 1.1 bench's runs take 55 s together, over the 40 s that sign-off asks for.

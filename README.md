@@ -72,7 +72,7 @@ database, netlist and SPEF in OpenSTA, the timing models under one instance
 of the abstract, the SDC against the project SDC on sign-off's parasitics).
 The integration notes say what each view rests on.
 
-`make regress` runs the nine bench runs of release 1.1 at seeds 1 to 10 under
+`make regress` runs the ten bench runs of release 1.1 at seeds 1 to 10 under
 Verilator, one line per run and seed, with the scheduler's wait monitor bound
 in against the specification's bound, and exits non-zero on any failure
 (REGRESS_DESIGN=design.json runs release 1.0's). It stays outside `make ci`
@@ -180,7 +180,7 @@ the current release.
 | bench: wait monitor at the pins, directed case from `review` seed 6, overdue turn order, scan-mode run | done; the overdue order run catches the rotation mutant that survived | 95376a8, record 27 |
 | functional ECO stage (`make eco`) | 1,268 cells added, 36 removed, none resized or moved, 1,572 nets rerouted, DRC 0; setup +0.038 ns at slow, hold +0.039 ns at fast | record 27 |
 | sign-off of 1.1 on that build | every check passed, in two runs: the full run failed only gatesim (the scan-mode run's flush bound, written for chains of 943 flops), which passes with the bound mended; never one run with SIGNOFF PASS | record 27 |
-| own checks and views of 1.1 | every own check passes; the views' netlist and SDC read-backs failed on the new registers' output names, which the ECO keeps escaped since 3056359 (its rerun is in record 27) | record 27 |
+| own checks and views of 1.1 | every own check passes; the views' netlist and SDC read-backs failed on the new registers' output names. The ECO keeps them escaped since 3056359, and its rerun gives equal stage figures and passes the scan check and the LEF and netlist read-backs; the rest was not run on it | record 27 |
 | release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not run | |
 
 | figure | release 1.1 (record 27) |
@@ -234,10 +234,10 @@ Open:
   run from an empty build has not been made.
 - Release 1.1's setup margin at slow is 0.038 ns (release 1.0: 0.153 ns), on
   the pick paths of the schedulers.
-- The ECO names its new flops' output nets as bits of escaped buses (such as
-  `\u_frame_engine.g_thread[1].u_sched.wait_count [19]`), where release 1.0's
-  netlist has escaped scalars. Sign-off reads them as it should; the scan check
-  did not until record 27.
+- Release 1.1's sign-off figures (runs/signoff.csv) come from the ECO run
+  before 3056359, whose netlist named the new flops' outputs as bits of
+  escaped buses. The run after it has equal stage figures but was not judged
+  by sign-off, and its hand-off SDC read-back was not run (record 27).
 - `make signoff VERSION=1.1` on a build carried from another run rebuilds
   release 1.0 unless its files are up to date, because make's `-o` does not
   reach the sub-makes of the own checks and views. Record 27 ran their
