@@ -190,6 +190,11 @@ SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_RECORD ?= $(if $(filter 1,$(RELEASE)),,--record)
 OWN_CHECKS := check-clocks check-scan check-fourstate check-divider check-stamp check-final-floorplan check-tm2
 
+# Make passes no -o to a sub-make, so on a build carried from another run the
+# own checks and views would rebuild files that the top make holds old. HOLD
+# names those files once more for the sub-makes.
+SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(HOLD))
+
 signoff: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
@@ -197,14 +202,14 @@ signoff: $(FINAL)/$(DESIGN).gds
 	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_LOG) 2>&1; \
 	  echo $$? > $(SIGNOFF_LOG).status ) & \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	  $(SUBMAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory views || { echo "FAILED: views"; status=1; }; \
+	$(SUBMAKE) views || { echo "FAILED: views"; status=1; }; \
 	wait; \
 	echo "=== signoff run"; cat $(SIGNOFF_LOG); echo "=== signoff run"; \
 	[ "$$(cat $(SIGNOFF_LOG).status 2>/dev/null)" = 0 ] || { echo "FAILED: signoff run"; status=1; }; \
-	$(MAKE) --no-print-directory check-views || { echo "FAILED: check-views"; status=1; }; \
-	$(MAKE) --no-print-directory picture || { echo "FAILED: picture"; status=1; }; \
+	$(SUBMAKE) check-views || { echo "FAILED: check-views"; status=1; }; \
+	$(SUBMAKE) picture || { echo "FAILED: picture"; status=1; }; \
 	exit $$status
 
 # The clock check extracts the routed database itself, one session a corner.
@@ -237,7 +242,7 @@ check-stamp-fault:
 	bash tests/faults/check_stamp_bad.sh
 
 check-final-floorplan: $(FINAL)/$(DESIGN).odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL)/$(DESIGN).odb
+	$(SUBMAKE) check-floorplan CHECK_DB=$(FINAL)/$(DESIGN).odb
 
 check-tm2: $(FINAL)/$(DESIGN).gds
 	python3 scripts/check_tm2.py $(FINAL)/$(DESIGN).gds
@@ -289,12 +294,12 @@ VIEW_FAULTS := check-views-lef-fault check-views-netlist-fault check-views-lib-f
 views: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(VIEWS)
 	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(VIEWS)/
-	$(MAKE) --no-print-directory -j 4 $(VIEWS)/$(DESIGN).lef views-lib views-sdc views-pins
+	$(SUBMAKE) -j 4 $(VIEWS)/$(DESIGN).lef views-lib views-sdc views-pins
 
 # Every read-back of the views, then each one's fault test
 check-views:
 	@status=0; \
 	for check in $(VIEW_CHECKS) $(VIEW_FAULTS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	  $(SUBMAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

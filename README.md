@@ -61,7 +61,10 @@ four-state simulation, the divided clocks' first rise, the stamp-to-pin
 latency, the floorplan, pin, layer and scan check of the final database, and
 the TopMetal2 check. Last it builds the hand-off views and reads each one back
 with its fault test, and draws runs/layout.png. `make signoff RELEASE=1` runs
-the sign-off command with `--release`. A run takes three to five hours on 8
+the sign-off command with `--release`. Make passes no `-o` to a sub-make, so
+on a build carried from another run the files held old are named again in
+`HOLD` (for example `make signoff VERSION=1.1 HOLD="$F" -o $F` for one file
+F), and the own checks and views then leave them alone. A run takes three to five hours on 8
 threads. The block is one level, so flat timing across levels does not apply.
 
 `make views` writes the hand-off views into build/prescot_dsf/views: the GDS,
@@ -238,10 +241,6 @@ Open:
   before 3056359, whose netlist named the new flops' outputs as bits of
   escaped buses. The run after it has equal stage figures but was not judged
   by sign-off, and its hand-off SDC read-back was not run (record 27).
-- `make signoff VERSION=1.1` on a build carried from another run rebuilds
-  release 1.0 unless its files are up to date, because make's `-o` does not
-  reach the sub-makes of the own checks and views. Record 27 ran their
-  commands one by one.
 - Seeds 11 to 30 (record 26): 13 runs fail on both releases at the same cycle
   (MAP limits after a domain reset, two MAP frames that differ, two channels
   that stop after a reset, the MAP stream stall of the first `maps` case), none
