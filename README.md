@@ -262,8 +262,14 @@ Open:
   inside a MAP, since the token is not seen at the pins.
 - The 1.1 bench's runs take 55 s together (record 27), over the 40 s that
   sign-off asks for, and CI's function part builds and judges the 1.1 bench.
+- The block has no metal or active fill. The kit's density deck
+  (`run_drc.py --density_only`, 1,236 s on 2 threads) on record 25's GDS
+  measured Activ 32.7% (at least 35%), Metal1 27.8%, Metal2 18.9%, Metal3
+  24.0%, Metal4 19.1%, Metal5 12.1% (each at least 35%), TopMetal1 5.7% and
+  TopMetal2 0% (at least 25%). Fill is left to the chip, whose TopMetal2 the
+  block leaves empty, and was not tried here.
 - Not checked at the release: the kit's extra DRC rules (the sign-off
-  command leaves them out of a release over 10,000 cells) and density; the
+  command leaves them out of a release over 10,000 cells); the
   SRAMs inside (black boxes in DRC and LVS); glitch power; a scan capture
   cycle, and test patterns. `make regress` was last run on 85de67a (69 of
   70), with the same RTL and bench as the release.
