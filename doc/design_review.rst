@@ -235,10 +235,13 @@ Review table
        no pick until a channel has been passed over 16 times, and then takes one slot
        for it. A data pointer moved only by data picks starved channel 0's MAPs
        (``maps`` seed 8). The wait count covers MAP work as well, so a MAP channel
-       passed over 16 times is overdue too.
+       passed over 16 times is overdue too. A channel inside a MAP that the token
+       keeps out ages with every pick and is picked once overdue, whatever the
+       token, since its count first held and left it without a bound.
      - 1.1 bench: wait monitor at the pins against D and M in every run, a directed
-       case made from ``review`` seed 6; ``make regress`` with the scheduler's own
-       wait monitor against the same bound
+       case made from ``review`` seed 6, the overdue order on both ports, a channel
+       kept out by the token (``token_wait``); ``make regress`` with the
+       scheduler's own wait monitor against the same bound
 
 Where the plan and the requirements disagree
 ============================================
@@ -319,10 +322,14 @@ run) passes 90 of 90 runs at seeds 1 to 10, and the scheduler's own monitor
 saw no wait over 20 slots. With the overdue rotation apart from the others, a
 mutant of its offset survived those runs, and the ``overdue_order`` run now
 checks at the pins that three channels overdue in one slot go in the order of
-the overdue pointer (record 27). At seeds 11 to 30 both releases fail 13 runs of the
-release bench at the same cycles (MAP limits after a domain reset, two MAP
-frames that differ, two channels that stop after a reset, and the MAP stall
-of the first ``maps`` case). These are not traced yet.
+the overdue pointer (record 27). The failures at seeds 11 to 30 were traced
+(record 28). Four causes lay in the bench. The fifth was a gap in the rule: a
+channel inside a MAP was not eligible while the other thread held the MAP
+token, and its wait count held, so the other port's MAP reads could pass it
+over without bound (``resets`` seed 18). The rule was mended and the
+``token_wait`` run checks it. Counting channels inside a MAP at the pins,
+``review_stamps`` still shows waits of 40 slots on both forms of the rule,
+which is not yet traced.
 
 Earlier failures that are closed:
 

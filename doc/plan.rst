@@ -483,7 +483,10 @@ and advertise all their free slots again after it rises.
 The scheduler reads the counts across the crossing. It keeps, per channel, the number
 of its picks whose beat 0 has not yet been sent (pending). A channel is eligible when
 credit minus pending is above 0 and the channel is enabled. A channel inside a MAP is
-not eligible while the other thread holds the token. An eligible channel with work (a
+not eligible while the other thread holds the token, unless it is overdue (below). An
+overdue channel inside a MAP is picked whatever the token, and its thread then waits
+for the token, which the other thread gives back once its MAP has been read or its
+packet ends. An eligible channel with work (a
 SYNC due, a MAP pending, or data, which is a committed frame or a frame in progress)
 can be picked. A SYNC due goes first, then an overdue channel, then a MAP pending, then
 data, with round robin inside each class. While the port's thread cannot open a MAP,
@@ -496,16 +499,19 @@ Wait bound
 ----------
 
 Each channel has a wait count, the number of picks outside the SYNC class that went
-to other channels of its port while the channel was eligible and had work. The count
-clears when the channel is picked, when it has no work, while it is disabled and
-while the port's domain or clk_core is in reset. It holds while the channel is out of
-credit or waits for the token. A channel whose count has reached 16 is overdue. The
+to other channels of its port while the channel was enabled with a credit and had
+work. While the token keeps the channel out, SYNC picks count as well. The count clears when the channel is picked, when it has no work, while it is
+disabled and while the port's domain or clk_core is in reset. It holds while the
+channel is out of credit. A channel whose count has reached 16 is overdue. The
 SYNC, MAP and data classes share one round-robin pointer, which every pick moves.
 Overdue channels take turns behind a second pointer, which only their own picks move.
 
 SYNC picks age no channel, because every channel takes its turn in the SYNC round.
 Counted, they would make every data channel overdue ahead of the MAP class when SYNCs
-take most of a port's slots.
+take most of a port's slots. A channel inside a MAP that is kept out of a pick by the
+token misses that turn, so every pick of another channel ages it. Both ports plan
+their packets in aligned slots, and the other port's MAP reads can fall on every pick
+of this port, so without the count such a channel has no bound.
 
 We bound the wait in packet slots of the port, one slot per pick, for a channel that
 stays eligible with work. A data channel with credit and a frame is picked within D
@@ -521,7 +527,8 @@ picks rank below overdue channels, and SYNC picks still go first.
   this channel's SYNC due as well. Before that expiry at most 7 SYNC picks of other
   channels come first. After it, the channel is in the SYNC class itself, which is
   served in round robin, so at most 7 more come first and the next pick of the SYNC
-  round is the channel's own.
+  round is the channel's own. A channel that the token keeps out is not in the SYNC
+  class, so the SYNC class empties after those 7 picks and its overdue turn follows.
 - Without SYNCs (SYNC_INTERVAL 0) this gives D = 16 + 7 + 1 = 24 slots. With SYNCs,
   D = 16 + 7 + 7 + 7 + 1 = 38 slots.
 
@@ -529,7 +536,7 @@ The count covers MAP work as well, so a channel with a MAP pending is picked wit
 M = D slots by the same steps. An overdue channel whose only work is a MAP may be
 picked while its thread cannot open a MAP. The thread then waits for the token, which
 a waiting thread takes next, so the port loses at most the rest of the other port's
-MAP packet.
+MAP packet. An overdue channel inside a MAP costs the port the same at most.
 
 A pick of a channel with a MAP pending starts the MAP only where the packet rules
 allow it (the token, the owed turn and the MAP allowance below), so M bounds the wait

@@ -19,7 +19,9 @@ name in rtl/ and tb/, which stay as released.
    * - tb/prescot_dsf_tb.sv
      - The release bench with a wait monitor at the pins against the bound, the
        derived limits that rested on every channel getting every eighth slot,
-       a directed case made from ``review`` seed 6, and a scan-mode run.
+       a directed case made from ``review`` seed 6, the overdue turn order, a
+       scan-mode run, and a receiver that reads a MAP after a lost copy of the
+       same pool entry as the newer copy.
    * - tb/scan_mode_run.svh
      - The scan-mode run of the bench, included by it.
    * - design.json
@@ -31,6 +33,15 @@ at seed 6 failed on it (channel 7 stopped sending for 12,000 clk_core cycles),
 which on a line card is a downstream channel that stalls for about 100 us under
 MAP load. The review table (row S4) lists the earlier rules that failed and why
 this one avoids them.
+
+A channel inside a MAP is not eligible while the other thread holds the MAP
+token. Its wait count first held in that case too, and then the channel had no
+bound: both ports plan their packets in aligned slots, and the other port's MAP
+reads can fall on every pick of this port (``resets`` seed 18, channel 1
+passed over 28 times, 19 of them with the token away). The count now runs while
+the token keeps the channel out, SYNC picks included, and an overdue channel is
+picked whatever the token. Its thread then waits for the token, which the other
+thread gives back once its MAP has been read or its packet ends.
 
 Only the scheduler's pick changes. When no channel is overdue, every pick is
 the one that release 1.0 makes. Ports, registers, clocks, resets, the stamp

@@ -86,6 +86,7 @@
       "+test=review_stamps",
       "+test=data_wait",
       "+test=overdue_order",
+      "+test=token_wait",
       "+test=scan_mode"
     ]
   },

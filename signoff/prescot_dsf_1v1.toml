@@ -22,12 +22,13 @@ start = "$build/prescot_dsf/final/prescot_dsf.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_*", "u_frame_engine.g_thread*.u_sched.wait_count*", "u_frame_engine.g_thread*.u_sched.last_overdue*",
           "u_frame_engine.g_thread*.u_sched.pick_overdue*", "u_frame_engine.g_thread*.u_sched.pick_sync*",
-          # the release cells that the patch sweeps (8_1_patch, record 27)
+          # the release cells that the patch sweeps (8_1_patch, record 28)
           "_53022_", "_53025_", "_53027_", "_53028_", "_53036_", "_53037_", "_53038_", "_53040_",
-          "_53041_", "_57687_", "_57755_", "_57756_", "_57757_", "_57759_", "_57762_", "_57763_",
-          "_57764_", "_57772_", "_57773_", "_57774_", "_57779_", "_57780_", "_66818_", "_66819_",
-          "_66820_", "_66821_", "_66822_", "_66823_", "_66824_", "_67606_", "_67607_", "_67608_",
-          "_67609_", "_67610_", "_67611_", "place17829"]
+          "_53041_", "_57687_", "_57753_", "_57755_", "_57756_", "_57757_", "_57759_", "_57762_",
+          "_57763_", "_57764_", "_57772_", "_57773_", "_57774_", "_57779_", "_57780_", "_66818_",
+          "_66819_", "_66820_", "_66821_", "_66822_", "_66823_", "_66824_", "_66844_", "_66845_",
+          "_66846_", "_66847_", "_66848_", "_66849_", "_67610_", "_67611_", "_67625_", "_67626_",
+          "_67627_", "_67628_", "place17829"]
 reason = "the functional ECO of release 1.1 adds the port scheduler's new registers and the cones of its changed registers, and removes the old cones' cells that no longer drive anything"
 
 [[macro]]
@@ -155,4 +156,10 @@ fails = "bench"
 # pins (the rotation mutant that survived the wait monitor)
 [[fault]]
 patch = "tests/faults/overdue_rotation.patch"
+fails = "bench"
+
+# A channel inside a MAP that the token keeps out must age and go overdue,
+# which the bench's token_wait run checks at the pins
+[[fault]]
+patch = "tests/faults/token_wait_revert.patch"
 fails = "bench"

@@ -2,8 +2,9 @@
 # Usage: tests/regress.sh [WORK_FOLDER]
 # REGRESS_DESIGN (the design file, design.json by default), REGRESS_SEEDS,
 # REGRESS_RUNS (plusargs entries separated by ';'), REGRESS_JOBS and
-# REGRESS_TIMEOUT (seconds per run) and REGRESS_OPT (the C++ optimization, -O1)
-# replace the defaults.
+# REGRESS_TIMEOUT (seconds per run), REGRESS_OPT (the C++ optimization, -O1)
+# and REGRESS_PLUSARGS (added to every run, +wait_inside_map) replace the
+# defaults.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/prescot_dsf/regress}")
@@ -12,6 +13,7 @@ jobs=${REGRESS_JOBS:-4}
 limit=${REGRESS_TIMEOUT:-900}
 optimize=${REGRESS_OPT:--O1}
 design_file=${REGRESS_DESIGN:-design.json}
+extra=${REGRESS_PLUSARGS-+wait_inside_map}
 
 # TOOLS AND FILES
 for tool in verilator python3 timeout; do
@@ -90,7 +92,7 @@ run_one() {
   name=$(sed 's/^+//; s/ +/,/g' <<< "$plusargs")
   log=$work/logs/${name//[^A-Za-z0-9_=,]/_},seed=$seed.log
   started=$(date +%s)
-  (cd "$root" && timeout "$limit" "$work/obj/bench" +verilator+seed+1 $plusargs +seed=$seed +period_ns=$period) > "$log" 2>&1
+  (cd "$root" && timeout "$limit" "$work/obj/bench" +verilator+seed+1 $plusargs $extra +seed=$seed +period_ns=$period) > "$log" 2>&1
   status=$?
   verdict=FAIL
   first=""

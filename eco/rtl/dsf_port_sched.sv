@@ -76,6 +76,7 @@ module dsf_port_sched
   // Without the MAP token a channel inside a MAP cannot be served, and a MAP
   // waiting elsewhere is deferred, so data goes first and a channel with only
   // a MAP to send comes last, unless it is overdue.
+  logic [PORT_CHANNELS-1:0] ready;        // enabled with a credit, the token aside
   logic [PORT_CHANNELS-1:0] eligible;
   logic [PORT_CHANNELS-1:0] class_sync;
   logic [PORT_CHANNELS-1:0] class_owed;
@@ -86,7 +87,8 @@ module dsf_port_sched
 
   always_comb begin
     for (int c = 0; c < PORT_CHANNELS; c++) begin
-      eligible[c] = chan_enable[c] && credit_count[c] > pending[c] && (map_resume_ok || !map_open[c]);
+      ready[c] = chan_enable[c] && credit_count[c] > pending[c];
+      eligible[c] = ready[c] && (map_resume_ok || !map_open[c]);
     end
   end
 
@@ -97,7 +99,10 @@ module dsf_port_sched
   // channels can hold it back for more than a bounded number of packet slots.
   // SYNC picks are every channel's turn in the SYNC round and age nobody:
   // counted, they made every data channel overdue ahead of the MAP class at
-  // short SYNC intervals.
+  // short SYNC intervals. A channel inside a MAP that the token keeps out
+  // misses its SYNC turn as well, so every pick ages it, and once overdue it
+  // is picked whatever the token and its thread waits for the token, because
+  // the other port's MAP reads can fall on every pick of this port.
   localparam int WAIT_LIMIT = 16;
 
   logic [PORT_CHANNELS-1:0]      has_work;
@@ -106,14 +111,14 @@ module dsf_port_sched
 
   for (genvar c = 0; c < PORT_CHANNELS; c++) begin : g_wait
     assign has_work[c] = sync_due[c] || map_pending[c] || data_pending[c];
-    assign class_overdue[c] = eligible[c] && has_work[c] && wait_count[c] == 5'(WAIT_LIMIT);
+    assign class_overdue[c] = ready[c] && has_work[c] && wait_count[c] == 5'(WAIT_LIMIT);
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         wait_count[c] <= '0;
       end else if (port_in_reset || !chan_enable[c] || !has_work[c] || (picked && pick_channel == 3'(c))) begin
         wait_count[c] <= '0;
-      end else if (picked && !pick_sync && eligible[c] && wait_count[c] != 5'(WAIT_LIMIT)) begin
+      end else if (picked && (!pick_sync || !eligible[c]) && ready[c] && wait_count[c] != 5'(WAIT_LIMIT)) begin
         wait_count[c] <= wait_count[c] + 1'b1;
       end
     end
@@ -162,7 +167,8 @@ module dsf_port_sched
   // Overdue channels take turns behind a pointer of their own, which SYNC
   // picks do not move, so each waits for at most one turn of the others. An
   // overdue channel has work and no SYNC is due, so some class of the others
-  // is not empty and found holds on an overdue turn too.
+  // is not empty, unless the overdue channel is inside a MAP and the token
+  // is away, so an overdue turn is a pick of its own.
   logic [2:0] last_overdue;
   logic [2:0] choice_overdue;
   logic       overdue_turn;
@@ -193,7 +199,7 @@ module dsf_port_sched
       last <= 3'(PORT_CHANNELS - 1);
       last_overdue <= 3'(PORT_CHANNELS - 1);
     end else begin
-      pick_valid <= found && !picked && !port_in_reset;
+      pick_valid <= (found || overdue_turn) && !picked && !port_in_reset;
       if (!picked) begin
         pick_channel <= choice;
         pick_overdue <= overdue_turn;
