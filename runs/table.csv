@@ -29,3 +29,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 25,clean-checkout make signoff RELEASE=1 of 05338c2 (release 1.0; fifth ECO round for SRAM input slew; SIGNOFF PASS with --release; own checks and view read-backs pass),0.153,0.000,0.039,0,0,985092,51849,25-release-1.0.rst
 26,functional ECO of release 1.1 on a copy of record 25's build: 8_2_setup after repair on extracted wires (stopped at DRT-0352 before saving; 8_1_patch added 2074 cells and removed 78),-3.331,-17.316,,,0,,53845,26-release-1.1-scheduler-rule.rst
 27,functional ECO of release 1.1 on a copy of record 25's build (parallel rotations; cones cut at release nets; global placement of the new cells): make eco then signoff --record (30 passed; gatesim passed in a second --only run after the scan-mode bound; views' netlist read-back failed on the new output names),0.038,0.000,0.039,,0,1001286,53081,27-release-1.1-eco.rst
+28,functional ECO of the 1.1 token rule on a copy of record 25's build: 8_5 check after an 8_2 repair by sizing only (buffering stopped at RSZ-0074); not closed (8_1_patch added 1420 cells and removed 43; DRC 0),-0.380,-1.308,0.039,,0,,,28-token-wait.rst
+28,clean-checkout make signoff VERSION=1.1 RELEASE=1 of e8ea0c4 (release procedure on the first form of the 1.1 rule; 1.0 rebuilt byte-equal to record 25; ECO equal to record 27; SIGNOFF PASS with --release; not a release because of the token gap),0.038,0.000,0.039,,0,1001300,53081,28-token-wait.rst

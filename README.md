@@ -27,7 +27,9 @@ pin-order and scan check, the fault tests of that check and of the floorplan's
 utilization gate, and `signoff run --early` on the placed database. The four
 parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
 printed whole when the part ends. `.ci/run` calls it; a clean run of 447b2c3
-with an empty HOME passed in 1073 s on a loaded machine (record 27).
+with an empty HOME passed in 1073 s on a loaded machine (record 27). On
+9fedc53 the function part's checks and the own simulations were run apart
+and passed (record 28); `.ci/run` as a whole was not run on it.
 
 ## Two releases
 
@@ -171,37 +173,33 @@ and a frame, and a channel with a MAP pending, is picked within 24 packet slots
 of its port without SYNCs and 38 with them. Its RTL is eco/rtl, its bench
 eco/tb and its sign-off configuration signoff/prescot_dsf_1v1.toml, which
 includes the same locked limits as release 1.0 and adds a `[frozen]` table on
-release 1.0's final database. The ECO closes timing on a copy of record 25's
-build (record 27), but its release run has not been made, so release 1.0 stays
-the current release.
+release 1.0's final database.
+
+The first form of the rule (e8ea0c4) closed timing in its ECO (record 27).
+Tracing the bench failures at seeds 11 to 30 then showed that it gives no bound
+to a channel inside a MAP while the other thread holds the MAP token (record
+28). The rule now ages such a channel and picks it once overdue, whatever the
+token. A new bench run, `token_wait`, fails on the first form at every seed
+tried and passes on the new one. The first ECO of the new rule misses setup at
+slow by 0.384 ns, so release 1.1 is not released and release 1.0 stays the
+current release.
 
 | item | state | run |
 |---|---|---|
-| rule, bounds and derivation in the specification; review table row S4 | done | 072aaf6 |
-| 1.1 RTL (eco/rtl/dsf_port_sched.sv), with the overdue rotation apart from the others (same next state, proved by Yosys) | done | 4876fb1, record 27 |
-| `make regress` on the 1.1 RTL and bench, seeds 1 to 10 | 90 of 90 (the nine runs before `overdue_order`; longest data wait 20 slots), and `overdue_order` alone at seeds 1 to 10 | record 27 |
-| bench: wait monitor at the pins, directed case from `review` seed 6, overdue turn order, scan-mode run | done; the overdue order run catches the rotation mutant that survived | 95376a8, record 27 |
-| functional ECO stage (`make eco`) | 1,268 cells added, 36 removed, none resized or moved, 1,572 nets rerouted, DRC 0; setup +0.038 ns at slow, hold +0.039 ns at fast | record 27 |
-| sign-off of 1.1 on that build | every check passed, in two runs: the full run failed only gatesim (the scan-mode run's flush bound, written for chains of 943 flops), which passes with the bound mended; never one run with SIGNOFF PASS | record 27 |
-| own checks and views of 1.1 | every own check passes; the views' netlist and SDC read-backs failed on the new registers' output names. The ECO keeps them escaped since 3056359, and its rerun gives equal stage figures and passes the scan check and the LEF and netlist read-backs; the rest was not run on it | record 27 |
-| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not run | |
+| rule, bounds and derivation in the specification; review table row S4 | done, with the token case | record 28 |
+| 1.1 RTL (eco/rtl/dsf_port_sched.sv) | new rule for a channel that the token keeps out | record 28 |
+| bench: wait monitor at the pins, `data_wait`, `overdue_order` (now on both ports), `token_wait`, scan-mode run, MAP twin after a reset | done | record 28 |
+| function sign-off of the 1.1 RTL and bench (`--only lock,design,bench,coverage,mutants,faults`) | every check passed; coverage 99.87% lines, 99.86% branches; mutants 26 of 30 and 17 of 20 control (survivor 30 is a rotation offset that `overdue_order` does not reach); faults 4 of 4 | record 28 |
+| `make regress` (eleven runs at seeds 1 to 10, channels inside a MAP counted) | 102 of 110; `review_stamps` fails at 7 seeds and `resets` at seed 3 (waits of 40 slots on channels inside a MAP, untraced); `token_wait` 10 of 10 | record 28 |
+| functional ECO stage (`make eco`) of the new rule | 1,420 cells added, 43 removed; setup -0.397 ns at slow on extracted wires, -0.384 ns after a repair by sizing (buffering stopped at RSZ-0074); not closed | record 28 |
+| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not made on the new rule; made on e8ea0c4 as a run of the procedure | record 28 |
 
-| figure | release 1.1 (record 27) |
-|---|---|
-| setup slack, slow, func | +0.038 ns |
-| hold slack, fast | +0.039 ns |
-| latest insertion, slow | 2.629 ns |
-| skew in a domain, slow | 0.525 ns (clk_core) |
-| worst crossing, slow | 0.444 ns |
-| worst SRAM input slew, slow | 0.468 ns |
-| placed cells, cell area | 53,081, 1,001,286 um2 |
-| die area | 3,833,929 um2 |
-| power, workload | 41.51 mW |
-| static IR drop | 0.27% |
-| DRC violations | 0 |
-| coverage | 99.87% lines, 99.86% branches |
-| mutants | 27 of 30, 18 of 20 control |
-| scan | 8 chains: 942, 943, 942, 1016, 958, 943, 942, 942 flops |
+The release procedure was run on e8ea0c4 from an empty clone (record 28),
+before the token gap was found. It rebuilt release 1.0 equal byte for byte to
+record 25 (databases, final netlist and DEF), and the ECO equal to record 27's
+rerun (setup +0.038 ns, hold +0.039 ns). Its sign-off gave SIGNOFF PASS with the release bars (32 passed), and the own
+checks and views had not ended when this was written. It is not a
+release, because that form of the rule has the token gap.
 
 ## Closed and open
 
@@ -232,22 +230,23 @@ Open:
 - Release 1.0 (the current release): `make regress` fails at `review` seed 6
   (channel 7 stops sending for 12,000 cycles while MAP-class picks go first),
   69 of 70 on 85de67a, because a data channel's wait behind other channels'
-  MAPs has no bound. Release 1.1 bounds it (90 of 90 at seeds 1 to 10) and its
-  ECO closes timing on a copy of record 25's build (record 27), but its release
-  run from an empty build has not been made.
-- Release 1.1's setup margin at slow is 0.038 ns (release 1.0: 0.153 ns), on
-  the pick paths of the schedulers.
-- Release 1.1's sign-off figures (runs/signoff.csv) come from the ECO run
-  before 3056359, whose netlist named the new flops' outputs as bits of
-  escaped buses. The run after it has equal stage figures but was not judged
-  by sign-off, and its hand-off SDC read-back was not run (record 27).
-- Seeds 11 to 30 (record 26): 13 runs fail on both releases at the same cycle
-  (MAP limits after a domain reset, two MAP frames that differ, two channels
-  that stop after a reset, the MAP stream stall of the first `maps` case), none
-  traced yet. Only 1.1 fails `maps` 25, only 1.0 fails five others.
-- The release bench has two receiver faults that the 1.1 bench fixes (a twin
-  pool frame after `rst_quarter_n`, and a packet that ends across the reset
-  pin). Release 1.0's runs do not reach them at the seeds of sign-off.
+  MAPs has no bound. Release 1.1 bounds it, but is not released (record 28).
+- The ECO of release 1.1's new rule misses setup at slow by 0.384 ns on the
+  schedulers' `pick_channel` registers (record 28). The first form of the rule
+  met it by 0.038 ns (record 27). Only one attempt has been made.
+- With channels inside a MAP counted (`+wait_inside_map`, which `make regress`
+  gives), the pin monitor fails `review_stamps` at 7 of seeds 1 to 10 and
+  `resets` at seed 3 with waits of 40 slots, on both forms of the rule. The
+  scheduler's own monitor sees no wait over 7 slots there. The cause is not
+  found, and the sign-off bench leaves those channels out, as before.
+- runs/signoff.csv holds the 1.1 figures of record 27, on the first form of
+  the rule.
+- The release bench has receiver and limit faults that the 1.1 bench fixes
+  (records 26 and 28): a twin pool frame or MAP after a reset, a packet that
+  ends across the reset pin, MAP and sending limits that assumed a packet of
+  every channel in every eighth slot, and a fixed MAP limit in `maps`. Release
+  1.0's runs do not reach them at the seeds of sign-off. The `maps` MAP-stop
+  check stays statistical (1 to 10 stops in 16 trials over seeds 1 to 30).
 - The MAP token's fairness depends on the ports' slot alignment, and four
   mutants survive that no port can show (review table, test status). The
   mutant bars are met.
@@ -258,9 +257,7 @@ Open:
 - Bench runs are not the same in every Verilator build: one development copy
   of the bench with the same RTL and seeds failed 8 runs in an -O0 build and 4
   in an -O1 build. The cause is not found.
-- The pin-level wait monitor leaves out a channel whose last packet ended
-  inside a MAP, since the token is not seen at the pins.
-- The 1.1 bench's runs take 55 s together (record 27), over the 40 s that
+- The 1.1 bench's runs take 52 s together (record 28), over the 40 s that
   sign-off asks for, and CI's function part builds and judges the 1.1 bench.
 - The block has no metal or active fill. The kit's density deck
   (`run_drc.py --density_only`, 1,236 s on 2 threads) on record 25's GDS
