@@ -98,14 +98,14 @@ The pin monitor and ``review_stamps``
 =====================================
 
 The pin-level wait monitor left out a channel whose last packet ended inside a
-MAP. Counting those channels too, seeds 1 to 10 of the ten older runs gave 92
+MAP. Counting those channels too, seeds 1 to 10 of the bench's ten runs gave 92
 of 100 on this record's RTL: ``review_stamps`` failed at seeds 1, 2, 4, 5, 6, 9
 and 10 and ``resets`` at seed 3, each with a channel passed over by 39 packets
 (a limit of 39 slots with SYNCs). The RTL of e8ea0c4 fails ``review_stamps`` at
 8 of 10 seeds with the same monitor, five of them at the same cycle, so the
-token rule does not act there. The scheduler's own monitor saw no wait over 7
-slots in those runs, because it counts only eligible channels. The cause is not
-found. The monitor therefore counts channels inside a MAP only with
+token rule does not act there. In ``review_stamps`` seed 2 the scheduler's
+own monitor saw no wait over 7 slots, since it counts only eligible channels.
+The cause is not found. The monitor therefore counts channels inside a MAP only with
 ``+wait_inside_map``, which ``make regress`` gives to every run and
 ``token_wait`` sets for itself, and the sign-off bench keeps the rule of record
 27.

@@ -236,9 +236,10 @@ Open:
   met it by 0.038 ns (record 27). Only one attempt has been made.
 - With channels inside a MAP counted (`+wait_inside_map`, which `make regress`
   gives), the pin monitor fails `review_stamps` at 7 of seeds 1 to 10 and
-  `resets` at seed 3 with waits of 40 slots, on both forms of the rule. The
-  scheduler's own monitor sees no wait over 7 slots there. The cause is not
-  found, and the sign-off bench leaves those channels out, as before.
+  `resets` at seed 3 with waits of 40 slots, on both forms of the rule. In
+  `review_stamps` seed 2 the scheduler's own monitor saw no wait over 7 slots.
+  The cause is not found, and the sign-off bench leaves those channels out, as
+  before.
 - runs/signoff.csv holds the 1.1 figures of record 27, on the first form of
   the rule.
 - The release bench has receiver and limit faults that the 1.1 bench fixes
