@@ -181,8 +181,8 @@ to a channel inside a MAP while the other thread holds the MAP token (record
 28). The rule now ages such a channel and picks it once overdue, whatever the
 token. A new bench run, `token_wait`, fails on the first form at every seed
 tried and passes on the new one. The first ECO of the new rule misses setup at
-slow by 0.384 ns, so release 1.1 is not released and release 1.0 stays the
-current release.
+slow by 0.380 ns at its last check, so release 1.1 is not released and release
+1.0 stays the current release.
 
 | item | state | run |
 |---|---|---|
@@ -197,9 +197,10 @@ current release.
 The release procedure was run on e8ea0c4 from an empty clone (record 28),
 before the token gap was found. It rebuilt release 1.0 equal byte for byte to
 record 25 (databases, final netlist and DEF), and the ECO equal to record 27's
-rerun (setup +0.038 ns, hold +0.039 ns). Its sign-off gave SIGNOFF PASS with the release bars (32 passed), and the own
-checks and views had not ended when this was written. It is not a
-release, because that form of the rule has the token gap.
+rerun (setup +0.038 ns, hold +0.039 ns). Its sign-off gave SIGNOFF PASS with
+the release bars (32 passed), and the own checks and views had not ended when
+this was written. It is not a release, because that form of the rule has the
+token gap.
 
 ## Closed and open
 
@@ -231,9 +232,11 @@ Open:
   (channel 7 stops sending for 12,000 cycles while MAP-class picks go first),
   69 of 70 on 85de67a, because a data channel's wait behind other channels'
   MAPs has no bound. Release 1.1 bounds it, but is not released (record 28).
-- The ECO of release 1.1's new rule misses setup at slow by 0.384 ns on the
+- The ECO of release 1.1's new rule misses setup at slow by 0.380 ns on the
   schedulers' `pick_channel` registers (record 28). The first form of the rule
-  met it by 0.038 ns (record 27). Only one attempt has been made.
+  met it by 0.038 ns (record 27). Only one attempt has been made. On this
+  commit `make eco` and `make signoff VERSION=1.1` stop in 8_2_setup at
+  RSZ-0074, since the sizing-only repair of that attempt was not kept.
 - With channels inside a MAP counted (`+wait_inside_map`, which `make regress`
   gives), the pin monitor fails `review_stamps` at 7 of seeds 1 to 10 and
   `resets` at seed 3 with waits of 40 slots, on both forms of the rule. In
