@@ -269,6 +269,72 @@ proc eco_release {} {
   set ::eco_protected {}
 }
 
+# SLOW RELEASE NETS
+# The release sized its gates for its own paths. A patch path can now run
+# through a locked release gate that also drives a distant load, such as an
+# X1 gate feeding a context clock gate's enable 400 um away at 1.3 to 1.5 ns,
+# or a flop whose scan output runs 1 mm to the next flop of its chain. Such a
+# net is split where every load on a failing path lies within the split
+# reach: the other loads beyond it go behind a buffer beside the driver,
+# which keeps its master and place. A split can bring the next such net to
+# the top, so the search is repeated, up to four passes.
+set split_reach 100.0   ;# um
+set split_slew 0.5      ;# ns at the driver
+proc eco_split_release_nets {release margin} {
+  set reach [ord::microns_to_dbu $::split_reach]
+  set index 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set path_loads [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 10] {
+      set pins [[$path_end path] pins]
+      for {set position 0} {$position < [llength $pins] - 1} {incr position} {
+        set pin [lindex $pins $position]
+        set inst [$pin instance]
+        if {[get_property $pin direction] ne "output" || $inst eq "NULL" || $inst eq [sta::top_instance]
+            || ![dict exists $release [[sta::sta_to_db_inst $inst] getName]]} {
+          continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $::split_slew} {
+          dict lappend path_loads [get_full_name $pin] [get_full_name [lindex $pins [expr {$position + 1}]]]
+        }
+      }
+    }
+    set found 0
+    dict for {driver_pin loads} $path_loads {
+      set driver [sta::sta_to_db_inst [[sta::find_pin $driver_pin] instance]]
+      set net [[sta::sta_to_db_pin [sta::find_pin $driver_pin]] getNet]
+      set on_path 1
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set distance [eco_distance $driver {*}[[$iterm getInst] getLocation]]
+        if {$name in $loads} {
+          set on_path [expr {$on_path && $distance <= $reach}]
+        } elseif {$distance > $reach} {
+          lappend far [sta::find_pin $name]
+        }
+      }
+      if {!$on_path || ![llength $far]} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins $far \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name eco_split_buffer_$index -net_name eco_split_net_$index
+      puts "eco: [$net getName] of [$driver getName] split, [llength $far] far loads behind eco_split_buffer_$index"
+      incr index
+      incr found
+    }
+    if {!$found} {
+      break
+    }
+  }
+  return $index
+}
+
 # SCAN CHAINS
 # The next scan flop of a chain, reached from a net through the shift path's
 # buffers, delay cells and lockup latches
@@ -1069,10 +1135,16 @@ if {[dict exists $rounds $step]} {
     read_spef -corner $corner $::flow_dir/$stage.$corner.spef
   }
   flow_read_sdc $round_sdc
+  set split 0
+  if {$step eq "setup"} {
+    set split [eco_split_release_nets $release 0.05]
+  }
   eco_protect $release
   if {$step eq "setup"} {
+    # Buffering on the extracted wires fails for every driver (RSZ-0075) and
+    # then stops the round (RSZ-0074), so setup is repaired by sizing alone.
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap
     repair_timing -hold -hold_margin 0.05
   } else {
     repair_timing -hold -hold_margin 0.05
@@ -1098,7 +1170,7 @@ if {[dict exists $rounds $step]} {
   foreach kind {added removed resized moved} {
     lappend rows [list cells_$kind [llength [dict get $cells $kind]]]
   }
-  lappend rows [list nets_rerouted $rerouted]
+  lappend rows [list nets_rerouted $rerouted] [list nets_split $split]
   flow_save $name
   eco_write_rows $name $rows
   exit
