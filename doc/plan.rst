@@ -483,13 +483,15 @@ and advertise all their free slots again after it rises.
 The scheduler reads the counts across the crossing. It keeps, per channel, the number
 of its picks whose beat 0 has not yet been sent (pending). A channel is eligible when
 credit minus pending is above 0 and the channel is enabled. A channel inside a MAP is
-not eligible while the other thread holds the token, unless it is overdue (below). An
-overdue channel inside a MAP is picked whatever the token, and its thread then waits
-for the token, which the other thread gives back once its MAP has been read or its
-packet ends. An eligible channel with work (a
-SYNC due, a MAP pending, or data, which is a committed frame or a frame in progress)
-can be picked. A SYNC due goes first, then an overdue channel, then a MAP pending, then
-data, with round robin inside each class. While the port's thread cannot open a MAP,
+not eligible while the other thread holds the token. Once it is overdue (below), it is
+picked whatever the token, and its thread then waits for the token, which the other
+thread gives back once its MAP has been read or its packet ends. An eligible channel
+with work (a SYNC due, a MAP pending, or data, which is a committed frame or a frame in
+progress) can be picked. A SYNC due on a channel between frames goes first, then an
+overdue channel, then a MAP pending, then data, with round robin inside each class. A
+channel with a SYNC due and a frame or MAP still open is served in the class of that
+frame, since its SYNC can only start the payload after the frame ends. While the port's
+thread cannot open a MAP,
 the MAP class holds only the channels inside a MAP, and the channels whose only work
 is a MAP come last unless they are overdue. Pending is cleared by the clk_core reset
 and while the port's domain is in reset. Because a credit is only spent at beat 0, a
@@ -500,37 +502,58 @@ Wait bound
 
 Each channel has a wait count, the number of picks outside the SYNC class that went
 to other channels of its port while the channel was enabled with a credit and had
-work. While the token keeps the channel out, SYNC picks count as well. The count clears when the channel is picked, when it has no work, while it is
-disabled and while the port's domain or clk_core is in reset. It holds while the
-channel is out of credit. A channel whose count has reached 16 is overdue. The
-SYNC, MAP and data classes share one round-robin pointer, which every pick moves.
-Overdue channels take turns behind a second pointer, which only their own picks move.
+work. While the token keeps the channel out, SYNC picks count as well. The count
+clears when the channel is picked, when it has no work, while it is disabled and while
+the port's domain or clk_core is in reset. It holds while the channel is out of
+credit. A channel whose count has reached 16 is overdue. The SYNC, MAP and data
+classes share one round-robin pointer, which every pick moves. Overdue channels take
+turns behind a second pointer, which only their own picks move.
 
-SYNC picks age no channel, because every channel takes its turn in the SYNC round.
-Counted, they would make every data channel overdue ahead of the MAP class when SYNCs
-take most of a port's slots. A channel inside a MAP that is kept out of a pick by the
-token misses that turn, so every pick of another channel ages it. Both ports plan
-their packets in aligned slots, and the other port's MAP reads can fall on every pick
-of this port, so without the count such a channel has no bound.
+The SYNC class holds only channels between frames, so every SYNC pick sends a SYNC
+and clears that channel's due bit, and the channel's next SYNC needs the next expiry of
+the SYNC timer. SYNC picks age no channel. Counted, they would make every data channel
+overdue ahead of the MAP class when SYNCs take most of a port's slots. A channel inside
+a MAP that is kept out of a pick by the token misses that turn, so every pick of
+another channel ages it. Both ports plan their packets in aligned slots, and the other
+port's MAP reads can fall on every pick of this port, so without the count such a
+channel has no bound.
+
+Release 1.1 first put every eligible channel with a SYNC due in the SYNC class. A
+channel in the middle of a frame then took SYNC picks that only continued the frame,
+up to nine for a 1518-byte frame, and aged nobody. After one expiry the class could
+hold the port for about 70 picks, and a channel that had just sent its SYNC, or one
+that the token kept out, waited behind all of them (40 to 66 slots in
+``review_stamps``, 40 in ``workload`` at a SYNC_INTERVAL of 1000 ticks).
 
 We bound the wait in packet slots of the port, one slot per pick, for a channel that
-stays eligible with work. A data channel with credit and a frame is picked within D
-slots, whatever else it has pending. The bound holds at any MAP load, because MAP
-picks rank below overdue channels, and SYNC picks still go first.
+stays eligible with work. A packet slot is 188 clk_core cycles, 15.67 ticks of the
+SYNC timer. Let E be the number of expiries whose SYNCs can be sent during the wait:
+the last one before it, whose SYNCs may still be due when the wait starts, and those
+inside it.
 
 - At most 16 picks of other channels outside the SYNC class come before the channel is
   overdue.
-- Once it is overdue, only SYNC and overdue picks come before it. The second pointer
-  moves forward at every overdue pick and the channel stays a candidate, so at most 7
-  overdue picks of other channels come first.
-- A channel has at most one SYNC due, and a second one needs an expiry, which makes
-  this channel's SYNC due as well. Before that expiry at most 7 SYNC picks of other
-  channels come first. After it, the channel is in the SYNC class itself, which is
-  served in round robin, so at most 7 more come first and the next pick of the SYNC
-  round is the channel's own. A channel that the token keeps out is not in the SYNC
-  class, so the SYNC class empties after those 7 picks and its overdue turn follows.
-- Without SYNCs (SYNC_INTERVAL 0) this gives D = 16 + 7 + 1 = 24 slots. With SYNCs,
-  D = 16 + 7 + 7 + 7 + 1 = 38 slots.
+- Each SYNC pick of another channel sends that channel's SYNC of one expiry, so at most
+  7E SYNC picks of other channels come during the wait. A channel that is in the SYNC
+  class itself is picked within 7 of them by the round robin.
+- Once it is overdue, only SYNC and overdue picks come before it. The SYNC class
+  empties once the SYNCs of the expiries so far are sent, and the overdue turn follows.
+  The second pointer moves forward at every overdue pick and the channel stays a
+  candidate, so at most 7 overdue picks of other channels come first. A channel that
+  the token keeps out is inside a MAP and never in the SYNC class, and reaches its
+  overdue turn the same way.
+- The wait is therefore at most D = 16 + 7 + 7E + 1 = 24 + 7E slots.
+
+Without SYNCs (SYNC_INTERVAL 0) E is 0, so D = 24 slots. A wait of 38 slots spans 596
+ticks, so with a SYNC_INTERVAL of 600 ticks or more at most one expiry falls inside it,
+E = 2 and D = 38 slots.
+
+At a shorter interval T (in ticks), a wait of W slots holds at most 15.67 W / T + 1
+expiries, so E <= 15.67 W / T + 2 and the wait is bounded by the smallest W with
+W >= 38 + 7 x 15.67 W / T. That is W = 38 / (1 - 109.7 / T), rounded up: 85 slots at
+200 ticks and 142 at 150 ticks. At 109 ticks or less the SYNCs of one expiry can take
+every slot until the next one, and no bound holds. The bench's short intervals (40 and
+70 ticks) are such loads.
 
 The count covers MAP work as well, so a channel with a MAP pending is picked within
 M = D slots by the same steps. An overdue channel whose only work is a MAP may be

@@ -10,7 +10,7 @@
     "rtl/dsf_cross_hold.sv",
     "rtl/dsf_desc_store.sv",
     "rtl/dsf_frame_crc64.sv",
-    "rtl/dsf_frame_engine.sv",
+    "eco/rtl/dsf_frame_engine.sv",
     "rtl/dsf_frame_thread.sv",
     "rtl/dsf_ingress.sv",
     "rtl/dsf_map_buffer.sv",

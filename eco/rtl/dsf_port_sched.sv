@@ -19,6 +19,7 @@ module dsf_port_sched
   input  logic [PORT_CHANNELS-1:0]                 data_pending,
   input  logic [PORT_CHANNELS-1:0]                 chan_enable,
   input  logic [PORT_CHANNELS-1:0]                 map_open,       // channel is inside a MAP
+  input  logic [PORT_CHANNELS-1:0]                 frame_open,     // next packet continues a frame or MAP
   input  logic [PORT_CHANNELS-1:0]                 map_owed,       // MAP deferred for the token
   output logic                                     owed_ready,     // an owed channel can be picked
   input  logic                                     map_start_ok,   // thread may open a new MAP
@@ -97,12 +98,12 @@ module dsf_port_sched
   // other channels while it is eligible. At WAIT_LIMIT it is overdue and goes
   // ahead of every class but SYNC, so no MAP or data load on the other
   // channels can hold it back for more than a bounded number of packet slots.
-  // SYNC picks are every channel's turn in the SYNC round and age nobody:
-  // counted, they made every data channel overdue ahead of the MAP class at
-  // short SYNC intervals. A channel inside a MAP that the token keeps out
-  // misses its SYNC turn as well, so every pick ages it, and once overdue it
-  // is picked whatever the token and its thread waits for the token, because
-  // the other port's MAP reads can fall on every pick of this port.
+  // SYNC picks each send a SYNC and age nobody: counted, they made every data
+  // channel overdue ahead of the MAP class at short SYNC intervals. A channel
+  // inside a MAP that the token keeps out is aged by every pick, and once
+  // overdue it is picked whatever the token and its thread waits for the
+  // token, because the other port's MAP reads can fall on every pick of this
+  // port.
   localparam int WAIT_LIMIT = 16;
 
   logic [PORT_CHANNELS-1:0]      has_work;
@@ -124,7 +125,11 @@ module dsf_port_sched
     end
   end
 
-  assign class_sync = eligible & sync_due;
+  // A SYNC can only start a payload, so a channel with a frame or MAP open
+  // continues it in its own class and joins the SYNC class once it ends. Every
+  // SYNC pick then sends a SYNC and clears its due bit, and the picks that age
+  // nobody are bounded by the expiries of the SYNC timer.
+  assign class_sync = eligible & sync_due & ~frame_open;
   assign class_owed = eligible & map_owed & map_pending;
   assign class_map = eligible & (map_start_ok ? map_pending : map_open);
   assign class_data = eligible & data_pending;
