@@ -237,11 +237,17 @@ Review table
        (``maps`` seed 8). The wait count covers MAP work as well, so a MAP channel
        passed over 16 times is overdue too. A channel inside a MAP that the token
        keeps out ages with every pick and is picked once overdue, whatever the
-       token, since its count first held and left it without a bound.
+       token, since its count first held and left it without a bound. The SYNC
+       class holds only channels between frames, so every SYNC pick sends a SYNC
+       and the picks that age nobody are bounded by the SYNC timer's expiries
+       (D = 24 + 7E). With every sync-due channel in the class, a channel with a
+       frame open took SYNC-class picks that only continued the frame, and after
+       one expiry the class could hold the port for about 70 picks.
      - 1.1 bench: wait monitor at the pins against D and M in every run, a directed
        case made from ``review`` seed 6, the overdue order on both ports, a channel
-       kept out by the token (``token_wait``); ``make regress`` with the
-       scheduler's own wait monitor against the same bound
+       kept out by the token (``token_wait``), long frames at a SYNC interval of
+       1000 ticks (``sync_long``); ``make regress`` with the scheduler's own wait
+       monitor against the same bound
 
 Where the plan and the requirements disagree
 ============================================
@@ -328,8 +334,16 @@ channel inside a MAP was not eligible while the other thread held the MAP
 token, and its wait count held, so the other port's MAP reads could pass it
 over without bound (``resets`` seed 18). The rule was mended and the
 ``token_wait`` run checks it. Counting channels inside a MAP at the pins,
-``review_stamps`` still shows waits of 40 slots on both forms of the rule,
-which is not yet traced.
+``review_stamps`` then showed waits of 40 slots on both forms of the rule. The
+trace (record 29) found a second gap. Every sync-due channel was in the SYNC
+class, also with a frame or MAP open, and such a pick only continued the frame
+and aged nobody, so the class could hold the port long after an expiry and the
+derivation's count of SYNC picks did not hold. The same gap made a data
+channel outside any MAP wait 40 slots at SYNC intervals of 600 to 2000 ticks
+with long frames. The SYNC class now holds only channels between frames, and
+the bound is derived from the SYNC timer's expiries (specification, Wait
+bound). At the bench's intervals of 40 and 70 ticks the SYNCs alone can fill a
+port, and no bound holds.
 
 Earlier failures that are closed:
 

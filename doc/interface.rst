@@ -472,7 +472,9 @@ Where requests meet
        older live one is reclaimed only when the older one goes.
    * - SYNC due on several channels of a port
      - Each goes in its own packet, in round robin among the channels with a SYNC due,
-       ahead of MAP and data.
+       ahead of MAP and data. A channel with a frame or MAP open ends it first. In
+       release 1.0 its packets until then take turns in that round, and in release
+       1.1 they take turns with the MAP and data of the other channels.
 
 Resets at the ports
 ===================

@@ -563,8 +563,9 @@ MAP packet. An overdue channel inside a MAP costs the port the same at most.
 
 A pick of a channel with a MAP pending starts the MAP only where the packet rules
 allow it (the token, the owed turn and the MAP allowance below), so M bounds the wait
-for the channel's packet, not for the MAP itself. When no channel is overdue, every
-pick is the one that release 1.0 makes, which has no wait count. In release 1.0 a data
+for the channel's packet, not for the MAP itself. When no channel is overdue and no
+channel with a frame or MAP open has a SYNC due, every pick is the one that release
+1.0 makes, which has no wait count. In release 1.0 a data
 channel with credit and a stored frame had no bound on its wait while MAPs kept
 arriving for other channels of its port (``review`` failed at seed 6 on a channel that
 stopped sending for 12,000 cycles).

@@ -15,7 +15,11 @@ name in rtl/ and tb/, which stay as released.
    * - rtl/dsf_port_sched.sv
      - A wait count per channel (5 bits), the overdue class after SYNC, a second
        round-robin pointer for it and two flags that record the class of the pick
-       on offer (specification, Credits and scheduling, Wait bound).
+       on offer (specification, Credits and scheduling, Wait bound). The SYNC
+       class takes only channels between frames, read from a new input.
+   * - rtl/dsf_frame_engine.sv
+     - Each thread's ``frame_open`` (a frame or MAP open on the channel) goes to
+       its scheduler as well.
    * - tb/prescot_dsf_tb.sv
      - The release bench with a wait monitor at the pins against the bound, the
        derived limits that rested on every channel getting every eighth slot,
@@ -43,8 +47,17 @@ the token keeps the channel out, SYNC picks included, and an overdue channel is
 picked whatever the token. Its thread then waits for the token, which the other
 thread gives back once its MAP has been read or its packet ends.
 
-Only the scheduler's pick changes. When no channel is overdue, every pick is
-the one that release 1.0 makes. Ports, registers, clocks, resets, the stamp
+A channel with a SYNC due and a frame or MAP open was first in the SYNC class
+as well, as in release 1.0. Its SYNC-class picks only continued the frame and
+aged nobody, so after one expiry the class could hold the port for about 70
+picks (``review_stamps``, and ``workload`` at a SYNC interval of 1000 ticks
+with long frames). Such a channel is now served in the class of its open frame
+and joins the SYNC class once the frame ends, when its next packet starts with
+the SYNC.
+
+Only the scheduler's pick changes. When no channel is overdue and no channel
+with a frame open has a SYNC due, every pick is the one that release 1.0
+makes. Ports, registers, clocks, resets, the stamp
 path and the memories are unchanged.
 
 The overdue channels are rotated apart from the other classes, and the choice
