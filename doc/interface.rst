@@ -318,7 +318,9 @@ are unmapped: they read 0 and ignore writes. Bits not listed read 0.
      - SYNC_INTERVAL
      - RW
      - 0x00000000
-     - [23:0] SYNC period in 10.24 MHz ticks, 0 sends no SYNC
+     - [23:0] SYNC period in 10.24 MHz ticks, 0 sends no SYNC. In release 1.1 a
+       period of 1 to 109 can hold a channel's open frame until the period is
+       raised, so 110 or more is required there (specification, Wait bound).
    * - 0x010
      - MAP_MAX_AGE
      - RW

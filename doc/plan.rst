@@ -552,8 +552,14 @@ At a shorter interval T (in ticks), a wait of W slots holds at most 15.67 W / T 
 expiries, so E <= 15.67 W / T + 2 and the wait is bounded by the smallest W with
 W >= 38 + 7 x 15.67 W / T. That is W = 38 / (1 - 109.7 / T), rounded up: 85 slots at
 200 ticks and 142 at 150 ticks. At 109 ticks or less the SYNCs of one expiry can take
-every slot until the next one, and no bound holds. The bench's short intervals (40 and
-70 ticks) are such loads.
+every slot until the next one, and no bound holds. A channel with a frame or MAP open
+is then not picked at all while 12 T / 188 or more channels of its port wait between
+frames with a SYNC due (5 at 70 ticks), and its frame goes on only once the interval
+is raised or the SYNCs stop. Release 1.1 therefore needs a SYNC_INTERVAL of 110 ticks
+or more for every channel to make progress. Release 1.0 served such a channel in the
+SYNC class and had no such limit, but no wait bound either. The bench's short
+intervals (40 and 70 ticks) are such loads, and its runs expect no drain while they
+are set.
 
 The count covers MAP work as well, so a channel with a MAP pending is picked within
 M = D slots by the same steps. An overdue channel whose only work is a MAP may be

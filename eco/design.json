@@ -87,6 +87,7 @@
       "+test=data_wait",
       "+test=overdue_order",
       "+test=token_wait",
+      "+test=sync_long",
       "+test=scan_mode"
     ]
   },

@@ -163,3 +163,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/token_wait_revert.patch"
 fails = "bench"
+
+# A channel with a frame open must leave the SYNC class until the frame ends,
+# which the bench's sync_long run checks at the pins
+[[fault]]
+patch = "tests/faults/sync_class_revert.patch"
+fails = "bench"

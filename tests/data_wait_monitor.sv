@@ -16,11 +16,16 @@ package data_wait_pkg;
   int      map_longest [2];         // waits of a channel with a MAP pending
   int      map_longest_channel [2];
   int      over_bound [2];          // waits past the bound of the specification
+  int      unbounded [2];           // waits with SYNC picks at an interval that has no bound
+  int      unbounded_longest [2];
 
   // per port, filled by data_wait_maps
   int      maps [2];
   longint  map_bytes [2];
   int      map_channels [16];
+
+  // SYNC_INTERVAL of the DUT, filled by data_wait_maps
+  int      sync_interval_now;
 
 endpackage
 
@@ -40,21 +45,34 @@ module data_wait_port
   input logic [2:0] pick_channel
 );
 
-  // The specification (Credits and scheduling, Wait bound) gives D = 24 slots
-  // without SYNCs and 38 with them, the channel's own pick included.
-  int bound_plain = 24;
-  int bound_sync = 38;
+  // The specification (Credits and scheduling, Wait bound) gives D = 24 + 7E
+  // slots, the channel's own pick included, where E counts the SYNC expiries whose
+  // SYNCs can be sent during the wait. The SYNC picks of other channels are the 7E
+  // part, so a wait without them is bounded by 24. With them, D follows from the
+  // smallest SYNC_INTERVAL T in force during the wait: 31 at T = 0 (SYNCs of an
+  // earlier expiry only), 38 at 600 ticks or more, ceil(38 T / (T - 109.7)) at 110
+  // to 599 ticks, and no bound at 109 ticks or less.
+  function automatic int wait_bound(int syncs, int interval);
+    if (syncs == 0) return 24;
+    if (interval == 0) return 31;
+    if (interval >= 600) return 38;
+    if (interval <= 109) return 0;
+    return (380 * interval + 10 * interval - 1097 - 1) / (10 * interval - 1097);
+  endfunction
 
-  initial begin
-    void'($value$plusargs("wait_bound_plain=%d", bound_plain));
-    void'($value$plusargs("wait_bound_sync=%d", bound_sync));
-  end
+  function automatic int smaller_interval(int a, int b);
+    if (a == 0) return b;
+    if (b == 0 || a < b) return a;
+    return b;
+  endfunction
 
   bit     waiting [8];
   bit     map_waiting [8];
   int     map_slots [8];
   int     map_syncs [8];
+  int     map_interval [8];
   int     slots [8];
+  int     interval [8];           // smallest SYNC_INTERVAL during the wait, 0 for none
   longint since [8];
   int     by [8][4];
   longint bytes_at_start [8];
@@ -69,18 +87,21 @@ module data_wait_port
     else pick_class = 3;
   end
 
-  function automatic void check_bound(string kind, int c, int passed, int syncs);
+  function automatic void check_bound(string kind, int c, int passed, int syncs, int ticks);
     int bound;
-    bound = syncs == 0 ? bound_plain : bound_sync;
-    if (passed + 1 > bound) begin
+    bound = wait_bound(syncs, ticks);
+    if (bound == 0) begin
+      unbounded[PORT]++;
+      if (passed + 1 > unbounded_longest[PORT]) unbounded_longest[PORT] = passed + 1;
+    end else if (passed + 1 > bound) begin
       over_bound[PORT]++;
-      $error("DATA WAIT %s channel %0d picked after %0d picks of other channels (%0d of them SYNC), over the bound of %0d slots",
-             kind, 8 * PORT + c, passed, syncs, bound);
+      $error("DATA WAIT %s channel %0d picked after %0d picks of other channels (%0d of them SYNC), over the bound of %0d slots at SYNC_INTERVAL %0d",
+             kind, 8 * PORT + c, passed, syncs, bound, ticks);
     end
   endfunction
 
   function automatic void record(int c);
-    check_bound("data", c, slots[c], by[c][0]);
+    check_bound("data", c, slots[c], by[c][0], interval[c]);
     if (slots[c] > longest[PORT]) begin
       longest[PORT] = slots[c];
       longest_channel[PORT] = 8 * PORT + c;
@@ -119,14 +140,16 @@ module data_wait_port
           waiting[c] = 1'b1;
           slots[c] = 0;
           since[c] = cycle;
+          interval[c] = 0;
           bytes_at_start[c] = map_bytes[PORT];
           for (int k = 0; k < 4; k++) by[c][k] = 0;
         end
+        if (waiting[c]) interval[c] = smaller_interval(interval[c], sync_interval_now);
       end
       // MAP waits: eligible with a MAP pending, until the channel is picked
       for (int c = 0; c < 8; c++) begin
         if (map_waiting[c] && picked && pick_channel == 3'(c)) begin
-          check_bound("MAP", c, map_slots[c], map_syncs[c]);
+          check_bound("MAP", c, map_slots[c], map_syncs[c], map_interval[c]);
           if (map_slots[c] > map_longest[PORT]) begin
             map_longest[PORT] = map_slots[c];
             map_longest_channel[PORT] = 8 * PORT + c;
@@ -141,7 +164,9 @@ module data_wait_port
           map_waiting[c] = 1'b1;
           map_slots[c] = 0;
           map_syncs[c] = 0;
+          map_interval[c] = 0;
         end
+        if (map_waiting[c]) map_interval[c] = smaller_interval(map_interval[c], sync_interval_now);
       end
       open_longest[PORT] = 0;
       for (int c = 0; c < 8; c++)
@@ -159,13 +184,17 @@ module data_wait_maps
   input logic        map_valid,
   input logic        map_ready,
   input logic [31:0] map_data,
-  input logic        map_last
+  input logic        map_last,
+  input logic [23:0] sync_interval
 );
 
   bit in_message;
   longint cycles;
 
-  always @(posedge clk_core) cycles <= cycles + 1;
+  always @(posedge clk_core) begin
+    cycles <= cycles + 1;
+    sync_interval_now = int'(sync_interval);
+  end
 
   // MAP load by header, frame bytes L + 10 for every channel of the mask
   always @(posedge clk_half) begin
@@ -207,9 +236,9 @@ module data_wait_maps
              per_channel_low, per_channel_high,
              picks[0] == 0 ? 0.0 : real'(map_bytes[0]) / picks[0],
              picks[1] == 0 ? 0.0 : real'(map_bytes[1]) / picks[1]);
-    $display("DATA WAIT test=%s seed=%0d MAP longest %0d/%0d slots channels %0d/%0d, waits over the bound %0d/%0d",
+    $display("DATA WAIT test=%s seed=%0d MAP longest %0d/%0d slots channels %0d/%0d, waits over the bound %0d/%0d, waits with no bound %0d/%0d (longest %0d/%0d slots)",
              test, seed, map_longest[0], map_longest[1], map_longest_channel[0], map_longest_channel[1],
-             over_bound[0], over_bound[1]);
+             over_bound[0], over_bound[1], unbounded[0], unbounded[1], unbounded_longest[0], unbounded_longest[1]);
   end
 
 endmodule
@@ -219,5 +248,5 @@ bind dsf_port_sched data_wait_port #(.PORT(PORT)) u_data_wait (
 );
 
 bind prescot_dsf data_wait_maps u_data_wait_maps (
-  .clk_core, .clk_half, .map_valid, .map_ready, .map_data, .map_last
+  .clk_core, .clk_half, .map_valid, .map_ready, .map_data, .map_last, .sync_interval
 );

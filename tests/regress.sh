@@ -3,7 +3,7 @@
 # REGRESS_DESIGN (the design file, design.json by default), REGRESS_SEEDS,
 # REGRESS_RUNS (plusargs entries separated by ';'), REGRESS_JOBS and
 # REGRESS_TIMEOUT (seconds per run), REGRESS_OPT (the C++ optimization, -O1)
-# and REGRESS_PLUSARGS (added to every run, +wait_inside_map) replace the
+# and REGRESS_PLUSARGS (added to every run, none by default) replace the
 # defaults.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,7 +13,7 @@ jobs=${REGRESS_JOBS:-4}
 limit=${REGRESS_TIMEOUT:-900}
 optimize=${REGRESS_OPT:--O1}
 design_file=${REGRESS_DESIGN:-design.json}
-extra=${REGRESS_PLUSARGS-+wait_inside_map}
+extra=${REGRESS_PLUSARGS-}
 
 # TOOLS AND FILES
 for tool in verilator python3 timeout; do
