@@ -335,6 +335,40 @@ proc eco_split_release_nets {release margin} {
   return $index
 }
 
+# REBUFFER CHAINS
+# The patch's repair strings rebuffer cells one after another, as the release
+# flow's repairs do (12 on a pick path, 1.6 ns). Each cell of a chain of more
+# than three of the patch's own is bypassed, its loads joining its input net,
+# and goes with its net and antenna diodes. remove_buffers stopped at GRT-0703
+# on the routed database.
+proc eco_unchain {start} {
+  set block [ord::get_db_block]
+  set names [lmap cell [flow_rebuffer_chains 3] {
+    if {[dict exists $start $cell]} continue
+    set cell
+  }]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[flow_inst_input $inst] getNet]
+    set output [[$inst getFirstOutput] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+        odb::dbInst_destroy [$iterm getInst]
+      } else {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "eco: [llength $names] rebuffer cells of chains bypassed"
+  return [llength $names]
+}
+
 # SCAN CHAINS
 # The next scan flop of a chain, reached from a net through the shift path's
 # buffers, delay cells and lockup latches
@@ -981,6 +1015,8 @@ if {$step eq "patch"} {
   eco_protect $start
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+  set unchained [eco_unchain $start]
+  estimate_parasitics -placement
   repair_timing -hold -hold_margin 0.1
   eco_release
   eco_place $start
@@ -1026,6 +1062,7 @@ if {$step eq "patch"} {
     [list cells_removed [llength [dict get $cells removed]]] \
     [list cells_resized [llength [dict get $cells resized]]] \
     [list cells_moved [llength [dict get $cells moved]]] \
+    [list rebuffers_bypassed $unchained] \
     [list nets_rerouted $rerouted] \
     [list chain_lengths_before [eco_chain_lengths $chains_before]] \
     [list chain_lengths_after [eco_chain_lengths $chains]]]
@@ -1135,16 +1172,19 @@ if {[dict exists $rounds $step]} {
     read_spef -corner $corner $::flow_dir/$stage.$corner.spef
   }
   flow_read_sdc $round_sdc
+  # The changed nets are timed on estimates, which read 0.06 ns better than
+  # their extraction after the reroute on the third rule (record 29), so setup
+  # keeps 0.1 ns of margin, as the release's repair at global route does.
   set split 0
   if {$step eq "setup"} {
-    set split [eco_split_release_nets $release 0.05]
+    set split [eco_split_release_nets $release 0.1]
   }
   eco_protect $release
   if {$step eq "setup"} {
     # Buffering on the extracted wires fails for every driver (RSZ-0075) and
     # then stops the round (RSZ-0074), so setup is repaired by sizing alone.
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap
     repair_timing -hold -hold_margin 0.05
   } else {
     repair_timing -hold -hold_margin 0.05
