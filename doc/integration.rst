@@ -564,9 +564,12 @@ synchronizer stages of the domain resets stay out.
 
 Release 1.1 adds 90 scheduler flops, each stitched in just ahead of its nearest
 neighbour on the same clock tree, so no chain changes its trees, its lockup latches
-or its ends. In record 27, 74 of them went to chain 3 and 16 to chain 4, which hold
-1016 and 958 scan flops, and the chains hold 7628 of the 7637 registers. A tester's
-shift takes 1016 scan_clk cycles in release 1.1 instead of 943. The chains are stitched by location after global placement, ordered by clock
+or its ends. In record 29, on the third form of the 1.1 rule, 77 of them went to
+chain 3 and 13 to chain 4, which hold 1019 and 955 scan flops, and the chains hold
+7628 of the 7637 registers. A tester's shift takes 1019 scan_clk cycles in release
+1.1 instead of 943.
+
+The chains are stitched by location after global placement, ordered by clock
 tree, and cut at equal lengths. A lockup latch (sg13g2_dllrq_1) sits where a chain passes
 from one tree to the next. It is open while the launching flop's clock is low, so it
 passes the bit half a cycle late and holds it across the next rising edge, whatever the
@@ -675,6 +678,11 @@ Data wait behind MAPs
    and five frames waiting. A separate data pointer and a data turn after each MAP pick
    were tried and each broke other runs (the review table, Test status). The modulators'
    buffering of a data-only channel must allow for such gaps.
+
+   Release 1.1 bounds the wait at 24 packet slots without SYNCs and 38 at SYNC
+   intervals of 600 ticks or more (specification, Wait bound). It needs SYNC_INTERVAL
+   at 110 ticks or more: at 109 ticks or less the SYNCs of a port's idle channels can
+   fill every slot and hold an open frame until the interval is raised.
 
 MAP token and slot alignment
    The two engine threads share one MAP read token. Which thread takes it when both are

@@ -590,7 +590,10 @@ SYNC stamping
 One SYNC timer in clk_core counts 10.24 MHz ticks. Every SYNC_INTERVAL ticks (0 stops
 it) a SYNC falls due on every enabled channel. The due bit of a channel clears when
 its SYNC packet is picked. An expiry while the SYNC is still due adds nothing, so
-SYNCs never queue up.
+SYNCs never queue up. In release 1.1 a channel's SYNC waits for the end of its open
+frame, which takes its turns with the other channels' data (Wait bound). With
+1518-byte frames on every channel of a busy port that is up to about 1,100 ticks,
+so at shorter intervals one SYNC can stand for two expiries.
 
 The engine writes the SYNC packet with payload bytes 27 to 34 set to 0. The stamp stage
 passes words 0 to 2 into staging and holds word 3 until the TS port has taken word 2.
