@@ -544,9 +544,10 @@ inside it.
   overdue turn the same way.
 - The wait is therefore at most D = 16 + 7 + 7E + 1 = 24 + 7E slots.
 
-Without SYNCs (SYNC_INTERVAL 0) E is 0, so D = 24 slots. A wait of 38 slots spans 596
-ticks, so with a SYNC_INTERVAL of 600 ticks or more at most one expiry falls inside it,
-E = 2 and D = 38 slots.
+Without SYNCs (SYNC_INTERVAL 0) E is 0, so D = 24 slots. Just after SYNC_INTERVAL is
+set to 0, SYNCs of the last expiry can still be due, so E = 1 and D = 31 slots. A wait
+of 38 slots spans 596 ticks, so with a SYNC_INTERVAL of 600 ticks or more at most one
+expiry falls inside it, E = 2 and D = 38 slots.
 
 At a shorter interval T (in ticks), a wait of W slots holds at most 15.67 W / T + 1
 expiries, so E <= 15.67 W / T + 2 and the wait is bounded by the smallest W with
