@@ -26,10 +26,11 @@ release 1.0's flow through global placement (4 threads) with the floorplan,
 pin-order and scan check, the fault tests of that check and of the floorplan's
 utilization gate, and `signoff run --early` on the placed database. The four
 parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
-printed whole when the part ends. `.ci/run` calls it; a clean run of 447b2c3
-with an empty HOME passed in 1073 s on a loaded machine (record 27). On
-9fedc53 the function part's checks and the own simulations were run apart
-and passed (record 28); `.ci/run` as a whole was not run on it.
+printed whole when the part ends. `.ci/run` calls it; the run of 6772dff
+when it landed passed in 1005 s. On this commit's tree the function part's
+checks (as `--only lock,design,bench,coverage,mutants,faults`) and the own
+simulations were run apart and passed (record 29); `.ci/run` as a whole was
+not run on it.
 
 ## Two releases
 
@@ -77,7 +78,7 @@ database, netlist and SPEF in OpenSTA, the timing models under one instance
 of the abstract, the SDC against the project SDC on sign-off's parasitics).
 The integration notes say what each view rests on.
 
-`make regress` runs the ten bench runs of release 1.1 at seeds 1 to 10 under
+`make regress` runs the twelve bench runs of release 1.1 at seeds 1 to 10 under
 Verilator, one line per run and seed, with the scheduler's wait monitor bound
 in against the specification's bound, and exits non-zero on any failure
 (REGRESS_DESIGN=design.json runs release 1.0's). It stays outside `make ci`
@@ -169,38 +170,52 @@ sign-off item, and no sign-off item is pending (signoff/pending is removed).
 
 Release 1.1 gives the port scheduler a bound on every channel's wait (the
 specification, Credits and scheduling, Wait bound): a data channel with credit
-and a frame, and a channel with a MAP pending, is picked within 24 packet slots
-of its port without SYNCs and 38 with them. Its RTL is eco/rtl, its bench
-eco/tb and its sign-off configuration signoff/prescot_dsf_1v1.toml, which
-includes the same locked limits as release 1.0 and adds a `[frozen]` table on
-release 1.0's final database.
+and a frame, and a channel with a MAP pending, is picked within D = 24 + 7E
+packet slots of its port, where E counts the SYNC expiries that can fall in the
+wait. That is 24 slots without SYNCs and 38 at a SYNC interval of 600 ticks or
+more. At intervals of 109 ticks or less no bound holds, and release 1.1 needs
+an interval of 110 ticks or more for every channel to make progress (interface
+notes, SYNC_INTERVAL). Its RTL is eco/rtl, its bench eco/tb and its sign-off
+configuration signoff/prescot_dsf_1v1.toml, which includes the same locked
+limits as release 1.0 and adds a `[frozen]` table on release 1.0's final
+database.
 
-The first form of the rule (e8ea0c4) closed timing in its ECO (record 27).
-Tracing the bench failures at seeds 11 to 30 then showed that it gives no bound
-to a channel inside a MAP while the other thread holds the MAP token (record
-28). The rule now ages such a channel and picks it once overdue, whatever the
-token. A new bench run, `token_wait`, fails on the first form at every seed
-tried and passes on the new one. The first ECO of the new rule misses setup at
-slow by 0.380 ns at its last check, so release 1.1 is not released and release
+The rule is in its third form. The first (e8ea0c4, record 27) gave no bound to
+a channel inside a MAP while the other thread held the MAP token. The second
+(9fedc53, record 28) mended that, but kept every sync-due channel in the SYNC
+class, also with a frame open, whose picks only continued the frame and aged
+nobody, so after an expiry the class could hold a port for about 70 picks
+(record 29). In the third (46c1be3) the SYNC class holds only channels between
+frames. It loses packet slots on saturated ports at some seeds beyond the
+sign-off's (`workload` 11 and 12 at 48 and 49 clk_quarter cycles per packet,
+against 47), which the second form did not, and the cause is not traced. Release
 1.0 stays the current release.
 
 | item | state | run |
 |---|---|---|
-| rule, bounds and derivation in the specification; review table row S4 | done, with the token case | record 28 |
-| 1.1 RTL (eco/rtl/dsf_port_sched.sv) | new rule for a channel that the token keeps out | record 28 |
-| bench: wait monitor at the pins, `data_wait`, `overdue_order` (now on both ports), `token_wait`, scan-mode run, MAP twin after a reset | done | record 28 |
-| function sign-off of the 1.1 RTL and bench (`--only lock,design,bench,coverage,mutants,faults`) | every check passed; coverage 99.87% lines, 99.86% branches; mutants 26 of 30 and 17 of 20 control (survivor 30 is a rotation offset that `overdue_order` does not reach); faults 4 of 4 | record 28 |
-| `make regress` (eleven runs at seeds 1 to 10, channels inside a MAP counted) | 102 of 110; `review_stamps` fails at 7 seeds and `resets` at seed 3 (waits of 40 slots on channels inside a MAP, untraced); `token_wait` 10 of 10 | record 28 |
-| functional ECO stage (`make eco`) of the new rule | 1,420 cells added, 43 removed; setup -0.397 ns at slow on extracted wires, -0.384 ns after a repair by sizing (buffering stopped at RSZ-0074); not closed | record 28 |
-| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not made on the new rule; made on e8ea0c4 as a run of the procedure | record 28 |
+| rule, bounds and derivation in the specification; review table row S4; interface notes | done, third form | record 29 |
+| 1.1 RTL (eco/rtl: the scheduler and the engine, which passes `frame_open`) | done | record 29 |
+| bench: wait limits derived from D = 24 + 7E at every SYNC interval, channels inside a MAP counted, `sync_long`, `overdue_order` at every rotation offset, `token_wait`, `data_wait`, scan-mode run | done | record 29 |
+| function sign-off of dac9700 (`--only lock,design,bench,coverage,mutants,faults`) | every check passed; coverage 99.68% lines, 99.72% branches; mutants 27 of 30 and 17 of 20 control; faults 5 of 5 | record 29 |
+| `make regress` (twelve runs at seeds 1 to 10) | 120 of 120; longest wait 39 slots, in `review_stamps` at 70 ticks, where no bound holds | record 29 |
+| the twelve runs at seeds 11 to 30, once | 234 of 240; `workload` 11 and 12 miss the throughput target (48 and 49 cycles per packet), `sync_long` 27 leaves a 67-cycle gap between packets, `resets` 24 a cut MAP mismatch, `review_stamps` 14 and 15 a wait of 32 against 32; untraced | record 29 |
+| functional ECO stage (`make eco`) of the third form, on a copy of record 25's build | 1,679 cells added, 263 removed, none resized or moved; setup +0.049 ns at slow, hold +0.039 ns at fast | record 29 |
+| sign-off of that build (`make signoff VERSION=1.1`, files held old) | DEVSIG2_ROW | record 29 |
+| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not made on the third form | - |
 
-The release procedure was run on e8ea0c4 from an empty clone (record 28),
-before the token gap was found. It rebuilt release 1.0 equal byte for byte to
-record 25 (databases, final netlist and DEF), and the ECO equal to record 27's
-rerun (setup +0.038 ns, hold +0.039 ns). Its sign-off gave SIGNOFF PASS with
-the release bars (32 passed), and the own checks and views had not ended when
-this was written. It is not a release, because that form of the rule has the
-token gap.
+The ECO stage closes timing with two steps added on the second form (record
+29). The setup round splits release nets on failing paths whose locked driver
+also feeds distant loads (a context clock gate's enable 440 um away at 1.5 ns),
+and repairs by sizing, since buffering on extracted wires fails. The patch
+bypasses chains of more than three of its own rebuffer cells. On the second
+form, that ECO and a full `make signoff VERSION=1.1` passed (SIGNOFF PASS, 31
+checks, every own check and view read-back), which shows the stage and the
+frozen table on a full sign-off.
+
+The release procedure was run on e8ea0c4 from an empty clone (record 28). It
+rebuilt release 1.0 equal byte for byte to record 25 (databases, final netlist
+and DEF) and gave SIGNOFF PASS with the release bars. It is not a release,
+because that form of the rule has the token gap.
 
 ## Closed and open
 
@@ -231,20 +246,31 @@ Open:
 - Release 1.0 (the current release): `make regress` fails at `review` seed 6
   (channel 7 stops sending for 12,000 cycles while MAP-class picks go first),
   69 of 70 on 85de67a, because a data channel's wait behind other channels'
-  MAPs has no bound. Release 1.1 bounds it, but is not released (record 28).
-- The ECO of release 1.1's new rule misses setup at slow by 0.380 ns on the
-  schedulers' `pick_channel` registers (record 28). The first form of the rule
-  met it by 0.038 ns (record 27). Only one attempt has been made. On this
-  commit `make eco` and `make signoff VERSION=1.1` stop in 8_2_setup at
-  RSZ-0074, since the sizing-only repair of that attempt was not kept.
-- With channels inside a MAP counted (`+wait_inside_map`, which `make regress`
-  gives), the pin monitor fails `review_stamps` at 7 of seeds 1 to 10 and
-  `resets` at seed 3 with waits of 40 slots, on both forms of the rule. In
-  `review_stamps` seed 2 the scheduler's own monitor saw no wait over 7 slots.
-  The cause is not found, and the sign-off bench leaves those channels out, as
-  before.
-- runs/signoff.csv holds the 1.1 figures of record 27, on the first form of
-  the rule.
+  MAPs has no bound. Release 1.1 bounds it, but is not released (record 29).
+- Release 1.1's third form of the rule loses packet slots on saturated ports
+  at seeds 11 to 30 (`workload` 11 and 12 at 48 and 49 clk_quarter cycles per
+  packet against the target of 47, `sync_long` 27 with a 67-cycle gap), and
+  fails `resets` 24 on a cut MAP and `review_stamps` 14 and 15 on a wait of 32
+  slots against 32. With the second form's SYNC class, `workload` 11 and 12
+  and `resets` 24 pass. None of these is traced (record 29).
+- Release 1.1's release run (`make signoff VERSION=1.1 RELEASE=1` from an
+  empty build, about five and a half hours on 8 threads) has not been made on
+  the third form of the rule. Its ECO and sign-off were run on a copy of
+  record 25's build (record 29).
+- Release 1.1 holds a channel's open frame while 12 T / 188 or more channels
+  of its port wait between frames with a SYNC due, which happens at SYNC
+  intervals T of 109 ticks or less (five idle channels at 70 ticks). Release
+  1.0 had no such limit, but no wait bound either. The specification and the
+  interface notes require 110 ticks or more for release 1.1, and the bench's
+  `review_stamps` drains with SYNCs off after its saturated phase at 70
+  ticks, so its cases 5 and 6 now run without SYNCs (record 29).
+- The frame thread loads a pick that `pick_ready` refuses (it leaves its
+  idle state on `pick_valid` alone), so a packet can go out that the
+  scheduler never counted as a pick (`review_stamps` seed 1, two packets of
+  port 1 channel 2). It is release 1.0's thread, the overdue pick of a channel
+  inside a MAP goes the same way, and the bench's credit checks have not
+  failed on it. Its effect on the wait bound (one slot per pick) is not
+  derived.
 - The release bench has receiver and limit faults that the 1.1 bench fixes
   (records 26 and 28): a twin pool frame or MAP after a reset, a packet that
   ends across the reset pin, MAP and sending limits that assumed a packet of
@@ -261,7 +287,7 @@ Open:
 - Bench runs are not the same in every Verilator build: one development copy
   of the bench with the same RTL and seeds failed 8 runs in an -O0 build and 4
   in an -O1 build. The cause is not found.
-- The 1.1 bench's runs take 52 s together (record 28), over the 40 s that
+- The 1.1 bench's runs take 57 s together (record 29), over the 40 s that
   sign-off asks for, and CI's function part builds and judges the 1.1 bench.
 - The block has no metal or active fill. The kit's density deck
   (`run_drc.py --density_only`, 1,236 s on 2 threads) on record 25's GDS
