@@ -96,10 +96,12 @@ Rows marked 25 are from record 25, the release run: a clean-checkout `make
 signoff RELEASE=1 THREADS=8` of commit 05338c2 from an empty build. It gave
 SIGNOFF PASS with the release bars (30 checks passed), and every own check
 and every view read-back passed with its fault test. The commits after
-05338c2 change only the documents, the files under runs/ and the cell
-report (`make report-cells`), none of them an input of the flow. Of them,
-sign-off reads only runs/signoff.csv, which now holds the release build's
-own figures.
+05338c2 leave release 1.0's RTL, bench, constraints and flow stages as they
+were. They add release 1.1 (eco/, the ECO stage and its make file, its
+configuration and bench), the picture's ECO colour, `HOLD`, CI's 1.1 parts
+and the cell report. Record 28 rebuilt release 1.0 from an empty clone of
+e8ea0c4, equal byte for byte to record 25, and runs/signoff.csv holds
+release 1.0's own figures.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -200,7 +202,7 @@ against 47), which the second form did not, and the cause is not traced. Release
 | `make regress` (twelve runs at seeds 1 to 10) | 120 of 120; longest wait 39 slots, in `review_stamps` at 70 ticks, where no bound holds | record 29 |
 | the twelve runs at seeds 11 to 30, once | 234 of 240; `workload` 11 and 12 miss the throughput target (48 and 49 cycles per packet), `sync_long` 27 leaves a 67-cycle gap between packets, `resets` 24 a cut MAP mismatch, `review_stamps` 14 and 15 a wait of 32 against 32; untraced | record 29 |
 | functional ECO stage (`make eco`) of the third form, on a copy of record 25's build | 1,679 cells added, 263 removed, none resized or moved; setup +0.049 ns at slow, hold +0.039 ns at fast | record 29 |
-| sign-off of that build (`make signoff VERSION=1.1`, files held old) | DEVSIG2_ROW | record 29 |
+| sign-off of that build (`make signoff VERSION=1.1`, files held old) | SIGNOFF PASS, 31 passed (frozen, slack, gatesim 24 of 24, faults 5 of 5); clk_core skew 0.524 ns, insertion 2.632 ns, worst crossing 0.441 ns at slow; clock, scan shift (chains of 1019 and 955 flops), four-state and divider checks passed; the stamp check, floorplan and TopMetal2 checks, views and read-backs had not ended at the stop | record 29 |
 | release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not made on the third form | - |
 
 The ECO stage closes timing with two steps added on the second form (record
