@@ -54,11 +54,14 @@ done
 
 # BUILD
 # Assertions stay off, so that the measurement alone judges a faulty stamp stage.
+# Split C++ at -O0 builds in minutes, where one unit of the 1.1 bench at the
+# default -Os took over 100 minutes.
 work=$(mktemp -d "${TMPDIR:-/tmp}/stamp_latency.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 echo "rtl: ${rtl:-the files of $design_file}"
 if ! verilator --binary --timing --no-assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module stamp_latency_tb "${includes[@]}" -Mdir "$work/obj" -o sim -j 4 -O2 \
+       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module stamp_latency_tb "${includes[@]}" -Mdir "$work/obj" -o sim -j 4 \
+       --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
        "${sources[@]}" -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$work/build.log" 2>&1; then
   grep "^%Error" "$work/build.log" | head -20
   echo "FAIL Verilator could not build the stamp latency bench"
