@@ -242,12 +242,35 @@ Review table
        and the picks that age nobody are bounded by the SYNC timer's expiries
        (D = 24 + 7E). With every sync-due channel in the class, a channel with a
        frame open took SYNC-class picks that only continued the frame, and after
-       one expiry the class could hold the port for about 70 picks.
+       one expiry the class could hold the port for about 70 picks. A thread
+       loads only the picks that it accepts, since a pick refused for the token
+       and loaded all the same sent packets that no wait count saw.
      - 1.1 bench: wait monitor at the pins against D and M in every run, a directed
        case made from ``review`` seed 6, the overdue order on both ports, a channel
        kept out by the token (``token_wait``), long frames at a SYNC interval of
        1000 ticks (``sync_long``); ``make regress`` with the scheduler's own wait
        monitor against the same bound
+   * - S5
+     - Release 1.0's frame thread has about 44 clk_core cycles at a packet boundary
+       to load its pick, plan and stage three words, since with four staging words
+       it loads 140 cycles after the previous start. A continuation packet whose
+       frame ends early and which opens a MAP in its plan needs 46 to 52, so the
+       port starts one or two clk_quarter cycles late. ``workload`` then gives 48 or
+       49 cycles per packet on release 1.0 at a SYNC interval of 0 (seeds 1, 2 and
+       11) and on release 1.1 at the bench's 150 ticks (seeds 11 and 12), where the
+       SYNC class no longer takes every pick. A pick whose only work is a MAP also
+       idles its port when the other thread takes the free token before this
+       thread plans (``sync_long`` seed 27, a gap of 67 cycles).
+     - minor
+     - None in release 1.1, whose change stays with the scheduling rule. A fifth
+       staging word and a turn kept for the thread that accepted a MAP-only pick
+       gave 47 in every ``workload`` run tried on the third form (seeds 1 to 30)
+       and closed the ``sync_long`` gap, in a copy of the bench without the pick
+       refusal of row S4. They change the staging crossing in the layout and need
+       their own derivation in the specification (Staging depth, Frame engine
+       rate) and their own release.
+     - open: ``workload`` seeds 11 and 12 and ``sync_long`` seed 27 of the 1.1
+       bench, listed as misses
 
 Where the plan and the requirements disagree
 ============================================
@@ -344,6 +367,20 @@ with long frames. The SYNC class now holds only channels between frames, and
 the bound is derived from the SYNC timer's expiries (specification, Wait
 bound). At the bench's intervals of 40 and 70 ticks the SYNCs alone can fill a
 port, and no bound holds.
+
+Seeds 11 to 30 of that form failed six runs, traced in record 30. In
+``review_stamps`` seeds 14 and 15, 17 and 18 of the 32 packets that passed a
+waiting channel were no picks at all. A pick of a channel inside a MAP, made in
+the one cycle in which the token was free, was refused when the other thread
+took the token, and the release's thread loaded it all the same, since it
+leaves its idle state on the pick's valid alone. The scheduler saw no accept,
+so no wait count moved and the same channel was offered again until its MAP
+ended. The engine now shows a thread a pick only with the thread's ready. In
+``resets`` seed 24 the bench's MAP driver started a message in the cycles
+between the ``rst_half_n`` pin and the domain reset and still expected it,
+which the design rightly dropped. The driver now takes such a message as cut,
+as the ``fwd_`` driver already did for ``rst_core_n``. The throughput misses
+are listed under row S5.
 
 Earlier failures that are closed:
 

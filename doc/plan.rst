@@ -483,12 +483,16 @@ and advertise all their free slots again after it rises.
 The scheduler reads the counts across the crossing. It keeps, per channel, the number
 of its picks whose beat 0 has not yet been sent (pending). A channel is eligible when
 credit minus pending is above 0 and the channel is enabled. A channel inside a MAP is
-not eligible while the other thread holds the token. Once it is overdue (below), it is
-picked whatever the token, and its thread then waits for the token, which the other
-thread gives back once its MAP has been read or its packet ends. An eligible channel
-with work (a SYNC due, a MAP pending, or data, which is a committed frame or a frame in
-progress) can be picked. A SYNC due on a channel between frames goes first, then an
-overdue channel, then a MAP pending, then data, with round robin inside each class. A
+not eligible while the other thread holds the token. If the other thread takes the
+token between such a pick and the thread's next step, the thread refuses the pick and
+the scheduler picks again. A thread loads only the picks that it accepts, so every
+packet is a pick that the wait counts see. Once it is overdue (below), a channel inside
+a MAP is offered whatever the token, and its thread accepts it once the other thread
+gives the token back, when its MAP has been read or its packet ends. The threads step
+in alternate cycles, so the other thread cannot take the token again first. An
+eligible channel with work (a SYNC due, a MAP pending, or data, which is a committed
+frame or a frame in progress) can be picked. A SYNC due on a channel between frames
+goes first, then an overdue channel, then a MAP pending, then data, with round robin inside each class. A
 channel with a SYNC due and a frame or MAP still open is served in the class of that
 frame, since its SYNC can only start the payload after the frame ends. While the port's
 thread cannot open a MAP,
@@ -524,6 +528,13 @@ up to nine for a 1518-byte frame, and aged nobody. After one expiry the class co
 hold the port for about 70 picks, and a channel that had just sent its SYNC, or one
 that the token kept out, waited behind all of them (40 to 66 slots in
 ``review_stamps``, 40 in ``workload`` at a SYNC_INTERVAL of 1000 ticks).
+
+The frame thread of release 1.0 loads a pick on its valid alone. A pick of a channel
+inside a MAP, made in the one cycle in which the token was free, was refused when the
+other thread took the token and was then loaded and sent all the same. No wait count
+saw these packets, and the same channel was offered again until its MAP ended. In
+``review_stamps`` they took 17 and 18 of the 32 slots of waits that failed at D = 31.
+The engine therefore shows each thread a pick only while the thread can accept it.
 
 We bound the wait in packet slots of the port, one slot per pick, for a channel that
 stays eligible with work. A packet slot is 188 clk_core cycles, 15.67 ticks of the
@@ -918,7 +929,10 @@ Outline
 
 Port throughput
    One packet per 47 clk_quarter cycles, 188 clk_core cycles, or 983.04 Mbit/s per
-   port. The testbench figure ``ts_cycles_per_packet`` is 47 when saturated.
+   port. The testbench figure ``ts_cycles_per_packet`` is 47 when saturated. Both
+   releases start a packet one or two cycles late where a continuation packet opens
+   a MAP in its plan, because four staging words leave the thread about 44 cycles at
+   the boundary and such a packet needs up to 52 (review table, S5).
 
 Frame engine rate
    A thread writes one word every two clk_core cycles, 94 words per packet slot

@@ -19,13 +19,15 @@ name in rtl/ and tb/, which stay as released.
        class takes only channels between frames, read from a new input.
    * - rtl/dsf_frame_engine.sv
      - Each thread's ``frame_open`` (a frame or MAP open on the channel) goes to
-       its scheduler as well.
+       its scheduler as well, and a thread is shown a pick only while it can
+       accept it.
    * - tb/prescot_dsf_tb.sv
      - The release bench with a wait monitor at the pins against the bound, the
        derived limits that rested on every channel getting every eighth slot,
        a directed case made from ``review`` seed 6, the overdue turn order, a
-       scan-mode run, and a receiver that reads a MAP after a lost copy of the
-       same pool entry as the newer copy.
+       scan-mode run, a receiver that reads a MAP after a lost copy of the
+       same pool entry as the newer copy, and a MAP driver that takes a message
+       as cut when a beat of it is taken while the ``rst_half_n`` pin is low.
    * - tb/scan_mode_run.svh
      - The scan-mode run of the bench, included by it.
    * - design.json
@@ -44,8 +46,8 @@ bound: both ports plan their packets in aligned slots, and the other port's MAP
 reads can fall on every pick of this port (``resets`` seed 18, channel 1
 passed over 28 times, 19 of them with the token away). The count now runs while
 the token keeps the channel out, SYNC picks included, and an overdue channel is
-picked whatever the token. Its thread then waits for the token, which the other
-thread gives back once its MAP has been read or its packet ends.
+offered whatever the token. Its thread accepts it once the other thread gives
+the token back, when its MAP has been read or its packet ends.
 
 A channel with a SYNC due and a frame or MAP open was first in the SYNC class
 as well, as in release 1.0. Its SYNC-class picks only continued the frame and
@@ -55,9 +57,16 @@ with long frames). Such a channel is now served in the class of its open frame
 and joins the SYNC class once the frame ends, when its next packet starts with
 the SYNC.
 
-Only the scheduler's pick changes. When no channel is overdue and no channel
-with a frame open has a SYNC due, every pick is the one that release 1.0
-makes. Ports, registers, clocks, resets, the stamp
+The frame thread loads a pick on its valid alone, so a refused pick of a
+channel inside a MAP (the other thread took the token in the cycle after the
+pick) was sent without the scheduler's accept. Its pointer, pending count and
+wait counts did not move, and the same channel was offered again until its MAP
+ended (``review_stamps`` seeds 14 and 15, 17 and 18 of 32 packets in a wait).
+The engine now passes a pick to the thread only with the thread's own ready.
+
+Only the scheduler's pick and the thread's view of it change. When no channel
+is overdue and no channel with a frame open has a SYNC due, every pick is the
+one that release 1.0 makes. Ports, registers, clocks, resets, the stamp
 path and the memories are unchanged.
 
 The overdue channels are rotated apart from the other classes, and the choice

@@ -322,8 +322,10 @@ def write_cuts(old, new, paths):
 # A net of the new cone whose values equal those of a release net is cut
 # there, and the comparison of the patched release netlist with the new one
 # proves each such cut afterwards. Nets that are nearly constant over the
-# patterns are not matched, because equal values say little about them.
-PATTERNS = 4096
+# patterns are not matched, because equal values say little about them. With
+# 4096 patterns a net of the new scheduler matched a release net of another
+# function, which the comparison then refused, so 65536 are drawn.
+PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
 BALANCE = 64
 

@@ -22,7 +22,7 @@ start = "$build/prescot_dsf/final/prescot_dsf.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco_*", "u_frame_engine.g_thread*.u_sched.wait_count*", "u_frame_engine.g_thread*.u_sched.last_overdue*",
           "u_frame_engine.g_thread*.u_sched.pick_overdue*", "u_frame_engine.g_thread*.u_sched.pick_sync*",
-          # the release cells that the patch sweeps (8_1_patch, record 29)
+          # the release cells that the patch sweeps, written from the ECO's 8_5_cells.tsv by scripts/write_frozen_except.py
           "_52852_", "_52853_", "_52854_", "_52856_", "_52857_", "_52858_", "_52860_", "_52862_",
           "_52863_", "_52864_", "_52865_", "_52866_", "_52867_", "_52869_", "_52871_", "_52872_",
           "_52878_", "_52879_", "_52880_", "_52882_", "_52883_", "_52891_", "_52894_", "_52895_",

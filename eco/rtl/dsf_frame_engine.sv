@@ -83,6 +83,7 @@ module dsf_frame_engine
   logic [1:0]             pick_valid;
   logic [1:0][2:0]        pick_channel;
   logic [1:0]             pick_ready;
+  logic [1:0]             thread_pick_valid;  // picks that the thread accepts
   logic [1:0][7:0]        frame_open;
   logic [1:0][3:0]        thread_rd_en;
   logic [1:0][8:0]        thread_rd_addr;
@@ -162,6 +163,11 @@ module dsf_frame_engine
     // THREADS
     assign thread_desc_valid[t] = desc_valid && desc_channel[3] == 1'(t);
 
+    // The thread loads a pick on pick_valid alone, so a pick that it refuses
+    // (a channel inside a MAP while the other thread holds the token) is kept
+    // from it. Loaded, it sent a packet that the scheduler never counted.
+    assign thread_pick_valid[t] = pick_valid[t] && pick_ready[t];
+
     dsf_frame_thread #(
       .THREAD (t)
     ) u_thread (
@@ -170,7 +176,7 @@ module dsf_frame_engine
       .scan_en          (scan_en),
       .step             (step[t]),
       .port_in_reset    (!rst_quarter_n),
-      .pick_valid       (pick_valid[t]),
+      .pick_valid       (thread_pick_valid[t]),
       .pick_channel     (pick_channel[t]),
       .pick_ready       (pick_ready[t]),
       .desc_avail       (desc_avail[8 * t +: 8]),

@@ -101,8 +101,8 @@ module dsf_port_sched
   // SYNC picks each send a SYNC and age nobody: counted, they made every data
   // channel overdue ahead of the MAP class at short SYNC intervals. A channel
   // inside a MAP that the token keeps out is aged by every pick, and once
-  // overdue it is picked whatever the token and its thread waits for the
-  // token, because the other port's MAP reads can fall on every pick of this
+  // overdue it is offered whatever the token until its thread can accept
+  // it, because the other port's MAP reads can fall on every pick of this
   // port.
   localparam int WAIT_LIMIT = 16;
 
