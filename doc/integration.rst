@@ -564,9 +564,9 @@ synchronizer stages of the domain resets stay out.
 
 Release 1.1 adds 90 scheduler flops, each stitched in just ahead of its nearest
 neighbour on the same clock tree, so no chain changes its trees, its lockup latches
-or its ends. In record 29, on the third form of the 1.1 rule, 77 of them went to
-chain 3 and 13 to chain 4, which hold 1019 and 955 scan flops, and the chains hold
-7628 of the 7637 registers. A tester's shift takes 1019 scan_clk cycles in release
+or its ends. In record 30, on the fourth form of the 1.1 rule, 70 of them went to
+chain 3 and 20 to chain 4, which hold 1012 and 962 scan flops, and the chains hold
+7628 of the 7637 registers. A tester's shift takes 1012 scan_clk cycles in release
 1.1 instead of 943.
 
 The chains are stitched by location after global placement, ordered by clock

@@ -906,15 +906,17 @@ MAP buffer
    slot no longer than that age.
 
 Staging depth
-   STAGE_DEPTH is 8, and any value from 4 to 16 works. The port starts a packet when
-   three words are staged, and for a SYNC packet words 0 to 2 must sit in staging while
-   word 3 waits at the stamp stage, so 3 is the floor. One more entry covers the loop
+   STAGE_DEPTH is 4, and any value from 4 to 16 serves the refill loop below. The
+   port starts a packet when three words are staged, and for a SYNC packet words 0 to
+   2 must sit in staging while word 3 waits at the stamp stage, so 3 is the floor. One more entry covers the loop
    from a read to the refilled entry (about 4 clk_core cycles through the pointer
    crossing and the write) against the 8 cycles in which the port drains a word. Above
    16 no timing gains, the entries only cost area (69 flops each per port), and
    staging stays below one packet of 23 words, so at most two packets of a port are in
-   flight. The depth is the block's sizing parameter and is set from the first
-   synthesis.
+   flight. The depth is the block's sizing parameter. The first synthesis gave
+   33,969 logic cells at 8 and 32,880 at 4, nearest the planned 31,000, so it is 4.
+   That leaves the thread about 44 clk_core cycles at a packet boundary, which a
+   continuation packet that opens a MAP in its plan can exceed (Port throughput).
 
 Outline
    The outline was derived from the netlist of the frozen RTL and is now fixed in the

@@ -335,6 +335,36 @@ proc eco_split_release_nets {release margin} {
   return $index
 }
 
+# NEW SCAN LINKS
+# A new register's scan input hangs on the release net of its neighbour's
+# output, which the rounds may not buffer, and the two can sit on leaves of
+# the tree 0.2 ns apart (0.006 ns of hold at fast on the fourth rule). A link
+# under the margin gets a delay cell of its own at the scan pin.
+proc eco_scan_links {release margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SCD" || [dict exists $release [[$iterm getInst] getName]]} {
+      continue
+    }
+    lappend pins [$path_end pin]
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_delay_scan_links {pins prefix} {
+  set index 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list $pin] \
+      -location [list [flow_um $x] [flow_um $y]] -buffer_name eco_${prefix}_delay_$index -net_name eco_${prefix}_delay_net_$index
+    puts "eco: [get_full_name $pin] behind eco_${prefix}_delay_$index"
+    incr index
+  }
+  return $index
+}
+
 # REBUFFER CHAINS
 # The patch's repair strings rebuffer cells one after another, as the release
 # flow's repairs do (12 on a pick path, 1.6 ns). Each cell of a chain of more
@@ -1113,6 +1143,13 @@ if {[dict exists $rounds $step]} {
   set sram_limit [expr {0.5952 * 0.8}]   ;# 80% of the macros' max_transition at slow
 
   set misses {}
+  set links {}
+  if {$step ne "setup"} {
+    set links [eco_scan_links [eco_release_cells] 0.03]
+  }
+  if {[llength $links]} {
+    lappend misses "[llength $links] new scan links under 0.03 ns of hold"
+  }
   foreach corner $corner_names {
     if {$mode eq "func" && $corner eq "slow" && [dict get $before setup_slow] < 0} {
       lappend misses "setup at slow [dict get $before setup_slow] ns"
@@ -1176,8 +1213,11 @@ if {[dict exists $rounds $step]} {
   # their extraction after the reroute on the third rule (record 29), so setup
   # keeps 0.1 ns of margin, as the release's repair at global route does.
   set split 0
+  set delayed 0
   if {$step eq "setup"} {
     set split [eco_split_release_nets $release 0.1]
+  } else {
+    set delayed [eco_delay_scan_links $links $step]
   }
   eco_protect $release
   if {$step eq "setup"} {
@@ -1210,7 +1250,7 @@ if {[dict exists $rounds $step]} {
   foreach kind {added removed resized moved} {
     lappend rows [list cells_$kind [llength [dict get $cells $kind]]]
   }
-  lappend rows [list nets_rerouted $rerouted] [list nets_split $split]
+  lappend rows [list nets_rerouted $rerouted] [list nets_split $split] [list scan_links_delayed $delayed]
   flow_save $name
   eco_write_rows $name $rows
   exit
