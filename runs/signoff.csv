@@ -16,16 +16,16 @@ prescot_dsf,timed_endpoints,35794
 prescot_dsf,wire_length_um,4.31038e+06
 prescot_dsf-1v1,bench_sync_stamp_error_ticks,0
 prescot_dsf-1v1,bench_ts_cycles_per_packet,47
-prescot_dsf-1v1,cell_area_um2,1.00298e+06
+prescot_dsf-1v1,cell_area_um2,1.00407e+06
 prescot_dsf-1v1,core_area_um2,3.74383e+06
 prescot_dsf-1v1,die_area_um2,3.83393e+06
 prescot_dsf-1v1,excepted_endpoints,20
 prescot_dsf-1v1,exceptions,10
-prescot_dsf-1v1,hold_slack_ns,0.03902
+prescot_dsf-1v1,hold_slack_ns,0.039023
 prescot_dsf-1v1,max_delays_ns,8.138
 prescot_dsf-1v1,period_ns,8.138
-prescot_dsf-1v1,power_mw,41.4228
-prescot_dsf-1v1,setup_slack_ns,0.048868
-prescot_dsf-1v1,synth_cells,43782
+prescot_dsf-1v1,power_mw,41.4925
+prescot_dsf-1v1,setup_slack_ns,0.110356
+prescot_dsf-1v1,synth_cells,43718
 prescot_dsf-1v1,timed_endpoints,36244
-prescot_dsf-1v1,wire_length_um,4.39959e+06
+prescot_dsf-1v1,wire_length_um,4.41523e+06

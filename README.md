@@ -26,11 +26,12 @@ release 1.0's flow through global placement (4 threads) with the floorplan,
 pin-order and scan check, the fault tests of that check and of the floorplan's
 utilization gate, and `signoff run --early` on the placed database. The four
 parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
-printed whole when the part ends. `.ci/run` calls it; the run of 6772dff
-when it landed passed in 1005 s. On this commit's tree the function part's
-checks (as `--only lock,design,bench,coverage,mutants,faults`) and the own
-simulations were run apart and passed (record 29); `.ci/run` as a whole was
-not run on it.
+printed whole when the part ends. `.ci/run` calls it; the run of c6d1a2a
+when it landed passed in 1049 s. On the fourth form's tree the function part's
+checks (as `--only lock,design,bench,coverage,mutants,faults`), the model's
+self-test and the own simulations were run apart and passed (record 30); the
+flow part is unchanged since c6d1a2a, and `.ci/run` as a whole was not run on
+this tree.
 
 ## Two releases
 
@@ -105,7 +106,7 @@ release 1.0's own figures.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput per TS port, saturated | 47 clk_quarter cycles | 47 | bench `test=workload` (25) | met |
+| throughput per TS port, saturated | 47 clk_quarter cycles | 47 at the sign-off seeds; 48 and 49 at some boundaries where a MAP opens in the plan (both releases) | bench `test=workload` (25, 30) | met at sign-off, miss listed (S5) |
 | SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (25) | met |
 | SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (25) | met |
 | divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (25) | met |
@@ -182,37 +183,38 @@ configuration signoff/prescot_dsf_1v1.toml, which includes the same locked
 limits as release 1.0 and adds a `[frozen]` table on release 1.0's final
 database.
 
-The rule is in its third form. The first (e8ea0c4, record 27) gave no bound to
-a channel inside a MAP while the other thread held the MAP token. The second
-(9fedc53, record 28) mended that, but kept every sync-due channel in the SYNC
-class, also with a frame open, whose picks only continued the frame and aged
-nobody, so after an expiry the class could hold a port for about 70 picks
-(record 29). In the third (46c1be3) the SYNC class holds only channels between
-frames. It loses packet slots on saturated ports at some seeds beyond the
-sign-off's (`workload` 11 and 12 at 48 and 49 clk_quarter cycles per packet,
-against 47), which the second form did not, and the cause is not traced. Release
-1.0 stays the current release.
+The rule is in its fourth form (45b9a77, record 30). The first (e8ea0c4, record
+27) gave no bound to a channel inside a MAP while the other thread held the MAP
+token. The second (9fedc53, record 28) kept every sync-due channel in the SYNC
+class, also with a frame open, so after an expiry the class could hold a port
+for about 70 picks. The third (46c1be3, record 29) holds only channels between
+frames in the SYNC class, but the release's frame thread still loaded picks that
+it had refused for the token and sent packets that no wait count saw
+(`review_stamps` 14 and 15). In the fourth the engine shows a thread only the
+picks that it accepts. Release 1.0 stays the current release until the release
+run of the fourth form is made.
 
 | item | state | run |
 |---|---|---|
-| rule, bounds and derivation in the specification; review table row S4; interface notes | done, third form | record 29 |
-| 1.1 RTL (eco/rtl: the scheduler and the engine, which passes `frame_open`) | done | record 29 |
-| bench: wait limits derived from D = 24 + 7E at every SYNC interval, channels inside a MAP counted, `sync_long`, `overdue_order` at every rotation offset, `token_wait`, `data_wait`, scan-mode run | done | record 29 |
-| function sign-off of dac9700 (`--only lock,design,bench,coverage,mutants,faults`) | every check passed; coverage 99.68% lines, 99.72% branches; mutants 27 of 30 and 17 of 20 control; faults 5 of 5 | record 29 |
-| `make regress` (twelve runs at seeds 1 to 10) | 120 of 120; longest wait 39 slots, in `review_stamps` at 70 ticks, where no bound holds | record 29 |
-| the twelve runs at seeds 11 to 30, once | 234 of 240; `workload` 11 and 12 miss the throughput target (48 and 49 cycles per packet), `sync_long` 27 leaves a 67-cycle gap between packets, `resets` 24 a cut MAP mismatch, `review_stamps` 14 and 15 a wait of 32 against 32; untraced | record 29 |
-| functional ECO stage (`make eco`) of the third form, on a copy of record 25's build | 1,679 cells added, 263 removed, none resized or moved; setup +0.049 ns at slow, hold +0.039 ns at fast | record 29 |
-| sign-off of that build (`make signoff VERSION=1.1`, files held old) | SIGNOFF PASS, 31 passed (frozen, slack, gatesim 24 of 24, faults 5 of 5); clk_core skew 0.524 ns, insertion 2.632 ns, worst crossing 0.441 ns at slow; clock, scan shift (chains of 1019 and 955 flops), four-state and divider checks passed; the stamp check, floorplan and TopMetal2 checks, views and read-backs had not ended at the stop | record 29 |
-| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not made on the third form | - |
+| rule, bounds and derivation in the specification; review table rows S4 and S5; interface notes | done, fourth form | record 30 |
+| 1.1 RTL (eco/rtl: the scheduler, and the engine, which passes `frame_open` and shows a thread only accepted picks) | done | record 30 |
+| bench: wait limits derived from D = 24 + 7E, channels inside a MAP counted, `sync_long`, `overdue_order`, `token_wait`, `data_wait`, scan-mode run, MAP driver's cut between the `rst_half_n` pin and the domain reset | done | record 30 |
+| function sign-off (`--only lock,design,bench,coverage,mutants,faults`) | every check passed; coverage 99.7% lines, 99.7% branches; mutants 28 of 30 and 17 of 20 control; faults 5 of 5; bench 41 s | record 30 |
+| `make regress` (twelve runs at seeds 1 to 10) | 120 of 120 | record 30 |
+| the twelve runs at seeds 11 to 30, once | 237 of 240; `workload` 11 and 12 (48 and 49 clk_quarter cycles per packet) and `sync_long` 27 (a gap of 67 cycles), traced to release 1.0's frame thread (row S5) and listed | record 30 |
+| functional ECO stage (`make eco`) on a copy of record 25's build | 20 changed and 90 new registers; 1,853 cells added, 296 removed, none resized or moved; setup +0.110 ns at slow, hold +0.039 ns at fast | record 30 |
+| sign-off of that build (`make signoff VERSION=1.1`, files held old) | SIGNOFF PASS, 31 passed (frozen with 296 excepted cells, slack, gatesim 24 of 24, faults 5 of 5); setup +0.110 ns, hold +0.039 ns; clk_core skew 0.522 ns, insertion 2.629 ns, worst crossing 0.440 ns at slow; every own check (scan chains of 1012 and 962 flops), view read-back and the picture passed | record 30 |
+| release run (`make signoff VERSION=1.1 RELEASE=1` from an empty build) | not made on the fourth form | - |
 
-The ECO stage closes timing with two steps added on the second form (record
-29). The setup round splits release nets on failing paths whose locked driver
-also feeds distant loads (a context clock gate's enable 440 um away at 1.5 ns),
-and repairs by sizing, since buffering on extracted wires fails. The patch
-bypasses chains of more than three of its own rebuffer cells. On the second
-form, that ECO and a full `make signoff VERSION=1.1` passed (SIGNOFF PASS, 31
-checks, every own check and view read-back), which shows the stage and the
-frozen table on a full sign-off.
+The ECO stage copies the changed registers' cones into the routed database,
+cut where a release gate already drives the same function (found on 65536
+random patterns and proved by comparing the patched release netlist with the
+1.1 netlist), sweeps the release cells that no longer drive anything, stitches
+the new flops into the scan chain of their neighbours, and reroutes. Its setup
+round splits release nets on failing paths whose locked driver also feeds
+distant loads and repairs by sizing, the patch bypasses chains of more than
+three of its own rebuffer cells, and its hold rounds give each new scan link
+under 0.03 ns a delay cell at the scan pin (records 29 and 30).
 
 The release procedure was run on e8ea0c4 from an empty clone (record 28). It
 rebuilt release 1.0 equal byte for byte to record 25 (databases, final netlist
@@ -248,17 +250,22 @@ Open:
 - Release 1.0 (the current release): `make regress` fails at `review` seed 6
   (channel 7 stops sending for 12,000 cycles while MAP-class picks go first),
   69 of 70 on 85de67a, because a data channel's wait behind other channels'
-  MAPs has no bound. Release 1.1 bounds it, but is not released (record 29).
-- Release 1.1's third form of the rule loses packet slots on saturated ports
-  at seeds 11 to 30 (`workload` 11 and 12 at 48 and 49 clk_quarter cycles per
-  packet against the target of 47, `sync_long` 27 with a 67-cycle gap), and
-  fails `resets` 24 on a cut MAP and `review_stamps` 14 and 15 on a wait of 32
-  slots against 32. With the second form's SYNC class, `workload` 11 and 12
-  and `resets` 24 pass. None of these is traced (record 29).
+  MAPs has no bound. Release 1.1 bounds it, but is not released (record 30).
+- Port throughput in both releases: with four staging words the frame thread
+  has about 44 clk_core cycles at a packet boundary, and a continuation packet
+  that opens a MAP in its plan needs up to 52, so the port starts one or two
+  clk_quarter cycles late. A pick whose only work is a MAP also idles its port
+  when the other thread takes the free token first. The 1.1 bench misses the
+  target of 47 at `workload` seeds 11 and 12 (48 and 49) and leaves a 67-cycle
+  gap at `sync_long` seed 27; release 1.0's bench gives 48 and 49 at seeds 1, 2
+  and 11 with SYNC_INTERVAL at 0. The sign-off seeds of both benches measure
+  47. A fifth staging word and a MAP turn kept for the accepting thread are
+  candidates for a later release, not timed and with new failures left
+  untraced (review table S5, record 30).
 - Release 1.1's release run (`make signoff VERSION=1.1 RELEASE=1` from an
-  empty build, about five and a half hours on 8 threads) has not been made on
-  the third form of the rule. Its ECO and sign-off were run on a copy of
-  record 25's build (record 29).
+  empty build, about five hours on 8 threads) has not been made on the fourth
+  form of the rule. Its ECO and sign-off were run on a copy of record 25's
+  build (record 30), the ECO from 8_0 to 8_2 at 6 threads and from 8_3 at 8.
 - Release 1.1 holds a channel's open frame while 12 T / 188 or more channels
   of its port wait between frames with a SYNC due, which happens at SYNC
   intervals T of 109 ticks or less (five idle channels at 70 ticks). Release
@@ -266,13 +273,10 @@ Open:
   interface notes require 110 ticks or more for release 1.1, and the bench's
   `review_stamps` drains with SYNCs off after its saturated phase at 70
   ticks, so its cases 5 and 6 now run without SYNCs (record 29).
-- The frame thread loads a pick that `pick_ready` refuses (it leaves its
-  idle state on `pick_valid` alone), so a packet can go out that the
-  scheduler never counted as a pick (`review_stamps` seed 1, two packets of
-  port 1 channel 2). It is release 1.0's thread, the overdue pick of a channel
-  inside a MAP goes the same way, and the bench's credit checks have not
-  failed on it. Its effect on the wait bound (one slot per pick) is not
-  derived.
+- Release 1.0's frame thread loads a pick that `pick_ready` refuses (it
+  leaves its idle state on `pick_valid` alone), so a packet can go out that
+  the scheduler never counted as a pick. Release 1.1's engine shows a thread
+  only the picks that it accepts (record 30); release 1.0 keeps it.
 - The release bench has receiver and limit faults that the 1.1 bench fixes
   (records 26 and 28): a twin pool frame or MAP after a reset, a packet that
   ends across the reset pin, MAP and sending limits that assumed a packet of
@@ -280,8 +284,10 @@ Open:
   1.0's runs do not reach them at the seeds of sign-off. The `maps` MAP-stop
   check stays statistical (1 to 10 stops in 16 trials over seeds 1 to 30).
 - The MAP token's fairness depends on the ports' slot alignment, and four
-  mutants survive that no port can show (review table, test status). The
-  mutant bars are met.
+  mutants survive that no port can show (review table, test status). A fifth
+  survivor of the 1.1 draw, 111 (thread 1's `map_read_done` stuck at 0, so the
+  token goes back only when the packet ends), is not analysed and has no test
+  that catches it (records 28 to 30). The mutant bars are met.
 - Release 1.0's mutant draw has a fifth survivor, 24 (scan_clk inverted at
   the scan input of the clk_half mux), since no run of its bench toggles
   scan_clk. The 1.1 bench's scan-mode run catches it (record 26); release
@@ -289,7 +295,7 @@ Open:
 - Bench runs are not the same in every Verilator build: one development copy
   of the bench with the same RTL and seeds failed 8 runs in an -O0 build and 4
   in an -O1 build. The cause is not found.
-- The 1.1 bench's runs take 57 s together (record 29), over the 40 s that
+- The 1.1 bench's runs take 41 s together (record 30), over the 40 s that
   sign-off asks for, and CI's function part builds and judges the 1.1 bench.
 - The block has no metal or active fill. The kit's density deck
   (`run_drc.py --density_only`, 1,236 s on 2 threads) on record 25's GDS
