@@ -82,6 +82,6 @@ module dsf_bank_port #(
   end
 
   // DESIGN RULES
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) !(rd_en && wr_en));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode) !(rd_en && wr_en));
 
 endmodule

@@ -128,11 +128,11 @@ module dsf_desc_store
   assign desc_channel = desc_data[DESC_CHANNEL_LSB +: 4];
 
   // DESIGN RULES
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !pop_take || count[pop_channel] != 5'd0);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !commit_valid || count[commit_channel] != 5'd16);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !commit_valid || commit_channel == commit_desc[DESC_CHANNEL_LSB +: 4]);
 
 endmodule

@@ -289,11 +289,11 @@ module dsf_frame_engine
   end
 
   // DESIGN RULES
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(token_hold[0] && token_hold[1]));
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(desc_valid && desc_channel[3]) || phase[0] == 1'b0);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(desc_valid && !desc_channel[3]) || phase[0] == 1'b1);
 
 endmodule

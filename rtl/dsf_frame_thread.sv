@@ -808,7 +808,7 @@ module dsf_frame_thread
             next_state <= NEXT_NONE;
           end
         end
-        default: begin
+        default: begin   // unassigned code: next_state only ever holds NEXT_NONE to NEXT_READY
           next_state <= NEXT_NONE;
         end
       endcase
@@ -1047,7 +1047,7 @@ module dsf_frame_thread
             state <= ST_IDLE;
           end
         end
-        default: begin
+        default: begin   // unassigned code: state only ever holds ST_IDLE to ST_DRAIN
           state <= ST_IDLE;
         end
       endcase
@@ -1327,11 +1327,11 @@ module dsf_frame_thread
   end
 
   // DESIGN RULES
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(step && state == ST_IDLE) || next_state == NEXT_NONE);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !park || !held_valid);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(step && (bank_land || map_land)) || inflight != '0);
 
 endmodule

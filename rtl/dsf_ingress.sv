@@ -560,11 +560,11 @@ module dsf_ingress
   end
 
   // DESIGN RULES
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(frame_close && frame_ok) || !pend_valid);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !commit_valid || pend_valid);
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !release_q || 10'(free_words[release_channel_q]) + 10'(release_words_q) <= 10'(CHANNEL_WORDS));
 
 endmodule

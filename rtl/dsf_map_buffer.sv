@@ -413,8 +413,8 @@ module dsf_map_buffer
   end
 
   // CHECKS
-  assert property (@(posedge clk_half) disable iff (!rst_half_n) queue_count_next <= 2'd2);
-  assert property (@(posedge clk_half) disable iff (!rst_half_n) used_words <= 9'(MAP_WORDS));
-  assert property (@(posedge clk_half) disable iff (!rst_half_n) !(push_final && commit_pending));
+  assert property (@(posedge clk_half) disable iff (!rst_half_n || prescot_dsf.scan_mode) queue_count_next <= 2'd2);
+  assert property (@(posedge clk_half) disable iff (!rst_half_n || prescot_dsf.scan_mode) used_words <= 9'(MAP_WORDS));
+  assert property (@(posedge clk_half) disable iff (!rst_half_n || prescot_dsf.scan_mode) !(push_final && commit_pending));
 
 endmodule

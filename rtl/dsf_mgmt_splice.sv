@@ -507,13 +507,13 @@ module dsf_mgmt_splice
   assign map_rsp_length[1] = engine_length;
 
   // CHECKS
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(active && !selected_open && !abort_now) || (channel_open[channel]));
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(accept[0]) || (map_rd_channel[0] < 4'd8));
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(accept[1]) || (map_rd_channel[1] >= 4'd8));
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !(capture_full && pipe_stage == 2'd2));
 
 endmodule

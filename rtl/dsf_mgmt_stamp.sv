@@ -175,10 +175,10 @@ module dsf_mgmt_stamp
   assign reset_recent = port_in_reset || reset_age < 5'(STAMP_WINDOW);
 
   /* verilator lint_off TICKCOUNT */
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !$past(fire, 18) || stage_rd_ptr != $past(stage_rd_ptr, 18) || reset_recent);
   /* verilator lint_on TICKCOUNT */
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !take || port_in_reset || (!hold && !out_valid));
 
 endmodule

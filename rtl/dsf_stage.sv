@@ -158,8 +158,8 @@ module dsf_stage
 
   // CHECKS
   // A flush can leave the count wrong for one clk_core cycle, never at a clk_quarter edge.
-  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n) port_count <= DEPTH);
-  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n) !rd_take || rd_valid);
-  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n) rd_select == STAGE_DEPTH'(1) << entry_index(rd_ptr_q));
+  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n || prescot_dsf.scan_mode) port_count <= DEPTH);
+  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n || prescot_dsf.scan_mode) !rd_take || rd_valid);
+  assert property (@(posedge clk_quarter) disable iff (!rst_divided_n || prescot_dsf.scan_mode) rd_select == STAGE_DEPTH'(1) << entry_index(rd_ptr_q));
 
 endmodule

@@ -170,11 +170,11 @@ module dsf_ts_port
   end
 
   // CHECKS
-  assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+  assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n || prescot_dsf.scan_mode)
     !(continuing && next_high && !stuffing && !core_in_reset) || rd_valid);
-  assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+  assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n || prescot_dsf.scan_mode)
     !take || (rd_first == (beat == '0) && rd_channel == ts_channel));
-  assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+  assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n || prescot_dsf.scan_mode)
     !start || credit_count[rd_channel] != '0);
 
 endmodule

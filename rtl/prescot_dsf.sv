@@ -11,6 +11,9 @@ module prescot_dsf
   input  logic        rst_quarter_n,
 
   // TEST
+  // Every assertion of the units is disabled by prescot_dsf.scan_mode as well as by its
+  // domain reset, since scan_mode holds the domain resets inactive while the registers
+  // hold test data.
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic [7:0]  scan_in,

@@ -228,7 +228,7 @@ module dsf_port_sched
   end
 
   // DESIGN RULES
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || prescot_dsf.scan_mode)
     !picked || credit_count[pick_channel] > pending[pick_channel] || port_in_reset);
 
 endmodule
