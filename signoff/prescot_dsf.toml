@@ -92,8 +92,8 @@ reason = "scan_mode bypasses every domain reset in shift, so the synchronizer ou
 # Coverage
 [[coverage.exclude]]
 module = "dsf_frame_thread"
-text = ["default: begin"]
-reason = "the thread state (5 of 8 codes), next-frame state and payload segment (7 of 8 codes each) are only ever assigned defined codes, so no input reaches their default items"
+text = ["// unassigned code"]
+reason = "the thread state (5 of 8 codes) and the next-frame state (7 of 8 codes) are only ever assigned defined codes, so no input reaches the default items of their two case statements, which are the only lines marked 'unassigned code'"
 
 [[coverage.exclude]]
 module = "dsf_frame_thread"
@@ -119,4 +119,4 @@ reason = "the two threads never have MAP word reads outstanding together, becaus
 [[extra_bench]]
 top = "scan_mode_tb"
 files = ["tests/scan_mode_tb.sv"]
-plusargs = ["+test=scan_mode"]
+plusargs = ["+test=scan_mode", "+test=scan_shift"]
