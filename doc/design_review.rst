@@ -260,7 +260,11 @@ Review table
        11) and on release 1.1 at the bench's 150 ticks (seeds 11 and 12), where the
        SYNC class no longer takes every pick. A pick whose only work is a MAP also
        idles its port when the other thread takes the free token before this
-       thread plans (``sync_long`` seed 27, a gap of 67 cycles).
+       thread plans (``sync_long`` seed 27, a gap of 67 cycles). Release 1.0's thread
+       also loads a pick of a channel inside a MAP that it refused for the token,
+       and that packet can only continue the MAP, so its port can idle for up to
+       the rest of the other port's MAP packet. Release 1.1 loads only the picks
+       that a thread accepts (row S4).
      - minor
      - None in release 1.1, whose change stays with the scheduling rule. A fifth
        staging word and a turn kept for the thread that accepted a MAP-only pick

@@ -253,9 +253,9 @@ extracts the final database with the nominal rules at each corner.
 Divided clocks
 --------------
 
-The dividers are cleared synchronously by ``rst_n``. Both divided clocks first rise on
-the first clk_core edge after ``rst_n`` is sampled high (E1). clk_half then rises on E1,
-E3, E5 and so on, and clk_quarter on E1, E5, E9. The fabric, scheduler and modulators
+The dividers are cleared synchronously by ``rst_n``. Both divided clocks first rise at
+E1, the first clk_core edge that samples ``rst_n`` high. clk_half then rises on E1, E3,
+E5 and so on, and clk_quarter on E1, E5, E9. The fabric, scheduler and modulators
 divide the same PLL output, and their dividers start on the same edge when ``rst_n`` is
 released as given under Resets, so all downstream clocks of the chip stay in phase. The
 divided clocks do not leave the block. The first rise was shown in simulation in record 25
@@ -626,15 +626,19 @@ The chip's reset controller must keep these rules:
   receiver reset.
 - ``rst_half_n`` is asserted with the AXI master's reset, or with no AXI transaction
   outstanding, because a response under way is lost.
-- The MAP source and the forwarding engine need not be reset with the block.
+- ``rst_n`` is asserted together with the resets of the MAP source and the forwarding
+  engine, or while neither stream is inside a message. It clears the flags that tell a
+  body beat from a header, as power-up needs, so the rest of a message cut by ``rst_n``
+  would be taken as a new one (interface description, Resets at the ports). Only the
+  domain resets spare the sources.
 
 Credit and stream rules
 =======================
 
 The modulators must keep these rules on ``ts0_credit`` and ``ts1_credit``:
 
-- Bit i carries a one-cycle clk_quarter pulse for each freed packet slot of the port's
-  channel i.
+- Bit i is high for exactly one clk_quarter cycle for each freed packet slot of the
+  port's channel i (interface description, Ports).
 - At most 31 free packet slots are advertised per channel. A further credit saturates the
   counter and sets the channel's bit in CREDIT_ERR.
 - Credits are sent only while ``tsN_credit_ready`` is high. All free slots are advertised
@@ -650,13 +654,13 @@ The MAP source must keep these rules on the ``map_`` stream:
   L outside 20 to 1024, and a message whose beats disagree with L, are dropped and
   counted in MAP_DROP_BAD.
 - A beat stays stable while ``map_valid`` is high and ``map_ready`` is low.
-- ``map_ready`` is low while the stream is idle and rises in the cycle after a header beat
-  is presented, once the buffer has room for the whole message. Each message therefore
-  costs one idle clk_half cycle.
-- A message that has begun is always sent to ``map_last``, because after ``rst_half_n``
-  the block takes and drops the rest of a cut message up to ``map_last``. The forwarding
-  engine keeps the same rule for a frame, which the block drops up to ``fwd_last`` after
-  ``rst_core_n``.
+- ``map_ready`` is low while the stream is idle and rises at the earliest in the cycle
+  after a header beat is presented, so each message costs at least one idle clk_half
+  cycle. The interface description (Streams) gives when it rises.
+- Across the block's domain resets, a message that has begun is always sent to
+  ``map_last``, because after ``rst_half_n`` the block takes and drops the rest of a cut
+  message up to ``map_last``. The forwarding engine keeps the same rule for a frame,
+  which the block drops up to ``fwd_last`` after ``rst_core_n``.
 
 The ``timestamp`` input must step by exactly 1 every 12 clk_core cycles, because the stamp
 stage follows its step phase.

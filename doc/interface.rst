@@ -3,8 +3,8 @@ prescot_dsf interface
 =========================
 
 This note gives what is seen at the ports and registers of ``prescot_dsf``. Frame,
-packet and field formats are in the specification (plan.rst), and the reference model
-computes every byte.
+packet and field formats are in the specification, and the reference model computes
+every byte.
 
 Every output is driven straight from a flop. Port delays count from the mean clock
 arrival of the interface's own clock (clk_core for ``fwd_`` and ``timestamp``,
@@ -248,7 +248,8 @@ Budgets are the external delay allowed outside the block.
      - 8
      - clk_quarter
      - 13.0 ns
-     - bit i: one-cycle pulse, one freed packet slot of the port's channel i
+     - bit i: every clk_quarter cycle with bit i high is one credit, one freed packet
+       slot of the port's channel i, so pulses may be back to back
    * - ``ts0_credit_ready``, ``ts1_credit_ready``
      - out
      - 1
@@ -266,10 +267,12 @@ Beats and keep). A MAP message is its header word followed by exactly ceil(L/4) 
 ``map_last`` on the last one.
 
 ``map_ready`` is low while the stream is idle. It rises in the cycle after a header
-beat is presented, once the buffer and the table have room for the whole padded
-message (at once for a malformed header), so every message costs one idle clk_half
-cycle. A message with a bad header, or whose beats disagree with L, is taken up
-to ``map_last`` and counted once in MAP_DROP_BAD.
+beat is presented, once the two-entry MAP write queue has a free entry and, for a good
+header, the buffer and the table have room for the whole padded message. The queue
+drains only in clk_half cycles without a splice read, so splice reads can delay the
+free entry (Where requests meet). Every message costs at least one idle clk_half
+cycle. A message with a bad header, or whose beats disagree with L, is taken up to
+``map_last`` and counted once in MAP_DROP_BAD.
 
 TS ports
 --------
@@ -325,8 +328,10 @@ are unmapped: they read 0 and ignore writes. Bits not listed read 0.
      - MAP_MAX_AGE
      - RW
      - 0x00000000
-     - [23:0] MAP age limit in ticks, 0 never ages a MAP out. A MAP is dropped
-       between MAP_MAX_AGE + 1 and MAP_MAX_AGE + 3 ticks after its header beat.
+     - [23:0] MAP age limit in ticks, 0 never ages a MAP out. A complete MAP is
+       dropped between MAP_MAX_AGE + 1 and MAP_MAX_AGE + 3 ticks after its header
+       beat. A message still arriving at that age is dropped once it is complete, and
+       is not sent.
    * - 0x014
      - CMTS_MAC_HI
      - RW
@@ -394,6 +399,44 @@ in clk_core (DROP_DESC, DROP_LEN, DROP_FULL, MAP_ABORT, SYNC_COUNT, FRAME_COUNT)
 cleared by ``rst_core_n``, MAP_DROP_AGE and MAP_DROP_BAD by ``rst_half_n``. Every
 register is cleared by ``rst_n``.
 
+A dropped frame or message is counted once, at the beat or check below. The last
+column counts edges of the counter's own clock from the edge that takes the beat, or
+from the edge at which the age check marks the slot. The event of the clear rule
+(Where requests meet) lies in the cycle that ends at the edge where the counter
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - counter
+     - counted at
+     - counter changes
+   * - DROP_DESC, DROP_FULL
+     - the first beat
+     - 3rd clk_core edge
+   * - DROP_LEN
+     - the beat with ``fwd_last``
+     - 2nd clk_core edge
+   * - DROP_LEN
+     - the first beat, when it carries ``fwd_last``
+     - 3rd clk_core edge
+   * - MAP_DROP_BAD
+     - the header, or the first beat that disagrees with L
+     - next clk_half edge
+   * - MAP_DROP_AGE
+     - the table's age check that drops the slot
+     - next clk_half edge
+
+The ``fwd_`` figures hold while no earlier beat waits in the input buffer. A beat that
+waits there, behind earlier beats or for the packer, is counted as many cycles later,
+and a first beat that directly follows the last beat of an admitted frame of two or more
+beats on the same channel one cycle later. A held frame (specification, Admission) that
+is then dropped is counted at the 4th clk_core edge after the clk_half edge that raises
+``axil_bvalid`` for the CHAN_ENABLE or HOLD_OFF write that drops it.
+A message whose splice opens in the few cycles before the age check reaches its slot is
+aborted by that drop and is counted in MAP_ABORT as well as in MAP_DROP_AGE.
+
 Where requests meet
 ===================
 
@@ -411,9 +454,10 @@ Where requests meet
        address. A word written in cycle W is returned to reads requested from W + 1 on.
    * - full descriptor FIFO
      - A frame is admitted only with a free entry, counting entries reserved by admitted
-       frames not yet committed. Without one, the first beat is held (``fwd_ready``
-       low, HOLD_OFF 1) or the frame dropped into DROP_FULL (HOLD_OFF 0). A commit
-       therefore never finds the FIFO full.
+       frames not yet committed. Without one, the frame is held after at most its
+       first two beats are taken (HOLD_OFF 1), and ``fwd_ready`` stays low until
+       room comes or the frame is dropped. With HOLD_OFF 0 the frame is dropped into
+       DROP_FULL. A commit therefore never finds the FIFO full.
    * - commit and pop in one cycle
      - The commit takes the macro. The pop is not accepted in that cycle and is taken
        in a later one. A pop never takes an entry committed in the same cycle.
@@ -470,8 +514,9 @@ Where requests meet
    * - MAP whose channels are all disabled
      - It is stored, then freed without being sent or counted.
    * - MAP space freed out of order
-     - Space returns to the buffer in arrival order, so a freed message behind an
-       older live one is reclaimed only when the older one goes.
+     - Space and table slots return in arrival order, so a freed message behind an
+       older live one is reclaimed, and its slot taken by a new message, only when the
+       older one goes.
    * - SYNC due on several channels of a port
      - Each goes in its own packet, in round robin among the channels with a SYNC due,
        ahead of MAP and data. A channel with a frame or MAP open ends it first. In
@@ -490,12 +535,17 @@ Resets at the ports
    * - ``rst_n``
      - Every output goes to its reset value. ``fwd_ready``, ``map_ready``, the AXI ready
        and valid outputs, ``tsN_valid`` and ``tsN_credit_ready`` are low. The divided
-       clocks first rise on the first clk_core edge after ``rst_n`` is sampled high.
+       clocks first rise at E1, the first clk_core edge that samples ``rst_n`` high.
+       The block keeps nothing of a ``fwd_`` frame or MAP message under way. After the
+       release the next ``fwd_`` beat is taken as the first beat of a frame, with
+       whatever ``fwd_desc`` holds, and the next MAP beat as a header word
+       (integration notes, Resets).
    * - ``rst_core_n``
      - ``fwd_ready`` low. A packet under way on a TS port is completed to 47 beats,
-       with 0xFF after the words already taken. Stored frames are lost. After the
-       release, the rest of a ``fwd_`` frame cut by the reset is taken and dropped up
-       to ``fwd_last``, and every channel starts with a new frame.
+       with 0xFF after the words already taken. A packet cut after its header keeps
+       that header's PUSI, so its pointer field can be 0xFF. Stored frames are lost.
+       After the release, the rest of a ``fwd_`` frame cut by the reset is taken and
+       dropped up to ``fwd_last``, and every channel starts with a new frame.
    * - ``rst_half_n``
      - AXI ready and valid outputs and ``map_ready`` low. Registers return to their
        reset values. After the release, the rest of a MAP message cut by the reset is

@@ -132,7 +132,8 @@ Descriptor
 
 A reserved bit set or a length outside 60 to 1518 drops the frame (its beats are taken
 up to ``fwd_last``) and counts it in DROP_DESC. The checks at the first beat come in
-this order: descriptor, then channel disabled (dropped, DROP_FULL), then room.
+this order: descriptor, then channel disabled (dropped, DROP_FULL), then room. A frame
+dropped at its first beat is counted in that check's counter alone, whatever its beats.
 
 Beats and keep
 --------------
@@ -190,11 +191,11 @@ Admission
 
 At the first beat the channel must be enabled and must have room for all words of the
 frame and one descriptor entry, counting entries reserved by admitted frames that are
-not yet committed. A channel without room holds ``fwd_ready`` low if its HOLD_OFF bit
-is 1, and drops the frame into DROP_FULL if the bit is 0. A first beat whose channel
-still has a frame waiting for its commit is held until that commit in both modes. A
-held frame is checked again every cycle, so a channel that is disabled or switched to
-drop while its frame waits drops that frame.
+not yet committed. A channel without room holds the frame if its HOLD_OFF bit is 1
+(interface description, Where requests meet), and drops the frame into DROP_FULL if
+the bit is 0. A frame whose channel still has a frame waiting for its commit is held
+until that commit in both modes. A held frame is checked again every cycle, so a
+channel that is disabled or switched to drop while its frame waits drops that frame.
 
 A frame is committed two cycles after its last word was presented to the bank, when
 the macro holds it. The frame engine only sees committed frames and never runs dry
@@ -337,8 +338,8 @@ rule of the ``fwd_`` stream on the last beat.
 A header with a reserved bit set, a mask of 0 or L outside 20 to 1024, and a message
 whose beats disagree with L, are taken up to ``map_last``, dropped and counted in
 MAP_DROP_BAD. The buffer stores each message behind (-L) mod 8 zero bytes, 8-byte
-aligned and circular in the 1 KB macro. ``map_ready`` is held low on the header beat
-until the macro and the table both have room for the whole message.
+aligned and circular in the 1 KB macro. A good header is taken only when the macro
+and the table both have room for the whole message (interface description, Streams).
 
 A message becomes visible to the splice once its last word is in the macro. Space
 comes back in arrival order, so a message freed early returns its space only when
@@ -347,10 +348,10 @@ every older one has gone.
 The table has eight slots of {start, L, arrival timestamp, remaining mask}. The
 arrival timestamp is taken with the header beat. For each channel the splice takes
 the oldest slot that holds the channel's bit. A slot is freed when its mask is empty.
-A channel disabled in CHAN_ENABLE has its bit cleared in every slot. A slot older than
-MAP_MAX_AGE ticks (when that register is not 0) is dropped and counted once in
-MAP_DROP_AGE. The table checks one slot per clk_half cycle, so the drop comes 1 to 3
-ticks after the limit.
+A channel disabled in CHAN_ENABLE has its bit cleared in every slot. A complete
+message older than MAP_MAX_AGE ticks (when that register is not 0) is dropped and
+counted once in MAP_DROP_AGE. The table checks one slot per clk_half cycle, so the
+drop comes 1 to 3 ticks after the limit.
 
 A slot with a splice in progress on some channel is freed only after the frame engine
 has aborted that splice and acknowledged. The aborted channel stuffs the rest of the
@@ -454,6 +455,14 @@ Payload rules:
   channel no new frame is started on it, so the open frame ends and the packet after
   it starts with the SYNC. After the SYNC the packet continues with the channel's
   next frame, a MAP before data, or with 0xFF.
+- A picked packet is always sent and spends its credit, unless a reset clears the
+  pick (Resets). Whether it is a SYNC packet is decided when the engine thread loads
+  the pick. If the channel's SYNC falls due after that but before a new frame is
+  chosen for the packet, the packet carries only stuffing with PUSI 0, and the SYNC
+  starts the channel's next packet.
+- A packet whose planned MAP is aborted before the packet starts is planned again. It
+  carries the channel's next stored frame when the abort comes before its PUSI is fixed,
+  and otherwise only stuffing with PUSI 0.
 
 The receiver finds frames by FC, MAC_PARM and LEN, skips 0xFF at frame boundaries and
 resynchronizes at a pointer field. ``model/dsf_model.py`` holds a reference packetizer
@@ -702,8 +711,8 @@ Clocks
      - every flop in shift mode
 
 The dividers are clk_core flops cleared synchronously by ``rst_n``. Both divided clocks
-first rise on the first clk_core edge after ``rst_n`` is sampled high (E1), then
-clk_half rises on E1, E3, E5 and so on, and clk_quarter on E1, E5, E9. The phase copy
+first rise at E1, the first clk_core edge that samples ``rst_n`` high. Then clk_half
+rises on E1, E3, E5 and so on, and clk_quarter on E1, E5, E9. The phase copy
 ``phase[1:0]`` equals n mod 4 in the clk_core cycle after edge En and is cleared by
 ``rst_n`` alone, so no domain reset can put it out of step. The neighbours' dividers
 start on the same edge, so all downstream clocks of the chip stay in phase.
@@ -934,7 +943,12 @@ Port throughput
    port. The testbench figure ``ts_cycles_per_packet`` is 47 when saturated. Both
    releases start a packet one or two cycles late where a continuation packet opens
    a MAP in its plan, because four staging words leave the thread about 44 cycles at
-   the boundary and such a packet needs up to 52 (review table, S5).
+   the boundary and such a packet needs up to 52 (review table, S5). In release 1.0
+   a port can also idle for up to the rest of the other port's MAP packet. Its thread
+   loads a pick of a channel inside a MAP that it refused for the MAP token, and that
+   packet can only continue the MAP, so the thread waits until the other thread gives
+   the token back. Release 1.1 shows a thread only the picks that it accepts (Wait
+   bound).
 
 Frame engine rate
    A thread writes one word every two clk_core cycles, 94 words per packet slot

@@ -106,7 +106,7 @@ release 1.0's own figures.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput per TS port, saturated | 47 clk_quarter cycles | 47 at the sign-off seeds; 48 and 49 at some boundaries where a MAP opens in the plan (both releases) | bench `test=workload` (25, 30) | met at sign-off, miss listed (S5) |
+| throughput per TS port, saturated | 47 clk_quarter cycles | 47 at the sign-off seeds; 48 and 49 at some boundaries where a MAP opens in the plan (both releases); in release 1.0 a port can also idle for up to the rest of the other port's MAP packet | bench `test=workload` (25, 30) | met at sign-off, miss listed (S5) |
 | SYNC stamp error | 1 tick | 0 ticks, every SYNC exact | bench `test=workload` (25) | met |
 | SYNC stamp to pin | 18 clk_core | 8 in saturated and idle traffic | `make check-stamp` (25) | met |
 | divided clocks' first rise | first clk_core edge after rst_n | as specified, Icarus and Verilator | `make check-divider` (25) | met |
@@ -275,8 +275,12 @@ Open:
   ticks, so its cases 5 and 6 now run without SYNCs (record 29).
 - Release 1.0's frame thread loads a pick that `pick_ready` refuses (it
   leaves its idle state on `pick_valid` alone), so a packet can go out that
-  the scheduler never counted as a pick. Release 1.1's engine shows a thread
-  only the picks that it accepts (record 30); release 1.0 keeps it.
+  the scheduler never counted as a pick. When the refused pick is a channel
+  inside a MAP, that packet can only continue the MAP, so the port can idle
+  for up to the rest of the other port's MAP packet (43 clk_quarter cycles,
+  and 90 for one packet, with every channel saturated and MAPs of 20 to 1024
+  bytes). Release 1.1's engine shows a thread only the picks that it accepts
+  (record 30); release 1.0 keeps it.
 - The release bench has receiver and limit faults that the 1.1 bench fixes
   (records 26 and 28): a twin pool frame or MAP after a reset, a packet that
   ends across the reset pin, MAP and sending limits that assumed a packet of
