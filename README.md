@@ -277,9 +277,8 @@ Open:
   leaves its idle state on `pick_valid` alone), so a packet can go out that
   the scheduler never counted as a pick. When the refused pick is a channel
   inside a MAP, that packet can only continue the MAP, so the port can idle
-  for up to the rest of the other port's MAP packet (43 clk_quarter cycles,
-  and 90 for one packet, with every channel saturated and MAPs of 20 to 1024
-  bytes). Release 1.1's engine shows a thread only the picks that it accepts
+  for up to the rest of the other port's MAP packet (not measured here).
+  Release 1.1's engine shows a thread only the picks that it accepts
   (record 30); release 1.0 keeps it.
 - The release bench has receiver and limit faults that the 1.1 bench fixes
   (records 26 and 28): a twin pool frame or MAP after a reset, a packet that
