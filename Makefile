@@ -50,7 +50,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: check-outline-fault synth floorplan place cts route final picture signoff $(OWN_CHECKS) check-stamp-fault ci-place check-floorplan check-floorplan-fault clean ci ci-model ci-function ci-own ci-early
+.PHONY: check-outline-fault synth floorplan place cts route final picture signoff $(OWN_CHECKS) check-stamp-fault ci-place check-floorplan check-floorplan-fault check-scan-chains-fault check-scan-lockup-fault clean ci ci-model ci-function ci-own ci-early
 
 # SYNTHESIS
 synth: $(SYNTH)/$(DESIGN).v
@@ -264,6 +264,31 @@ check-floorplan-fault: $(PNR)/3_1_global.odb
 	fi
 	@grep FAIL $(OUT)/fault/check.log
 	@echo "check_floorplan failed on the damaged copy, as it must"
+
+# The chain items must fail on the globally placed database, whose scan
+# flops are not stitched yet.
+check-scan-chains-fault: $(PNR)/3_1_global.odb
+	@mkdir -p $(OUT)/fault
+	@if CHECK_DB=$(PNR)/3_1_global.odb START_DB=$(PNR)/2_1_floorplan.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/fault/unstitched.log 2>&1; then \
+	  echo "check_floorplan passed a database without scan chains"; exit 1; \
+	fi
+	@grep 'FAIL scan.chain0' $(OUT)/fault/unstitched.log
+	@grep 'FAIL scan.stitched' $(OUT)/fault/unstitched.log
+	@echo "check_floorplan failed on the unstitched database, as it must"
+
+# The lockup items must fail on a copy of the placed database in which one
+# lockup latch is bypassed.
+check-scan-lockup-fault: $(PNR)/3_place.odb
+	@mkdir -p $(OUT)/fault
+	SOURCE_DB=$(PNR)/3_place.odb DAMAGED_DB=$(OUT)/fault/lockup_bypassed.odb \
+	  openroad -no_init -exit scripts/damage_scan.tcl
+	@if CHECK_DB=$(OUT)/fault/lockup_bypassed.odb START_DB=$(PNR)/2_1_floorplan.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/fault/lockup.log 2>&1; then \
+	  echo "check_floorplan passed a chain with a bypassed lockup latch"; exit 1; \
+	fi
+	@grep 'FAIL scan.lockup' $(OUT)/fault/lockup.log
+	@echo "check_floorplan failed on the copy with a bypassed lockup latch, as it must"
 
 include mk/ci.mk
 include mk/eco.mk

@@ -71,11 +71,13 @@ ci-flow:
 ci-early: $(PNR)/3_1_global.odb
 	signoff run signoff/prescot_dsf.toml --early $(PNR)/3_1_global.odb -j $(THREADS) --out $(OUT)/signoff/early
 
-# Synthesis through global placement, then the floorplan, pin and scan check
-# on the globally placed database, and the fault tests of the check and of the
-# floorplan's utilization gate.
-ci-place: $(PNR)/3_1_global.odb
-	$(MAKE) check-floorplan CHECK_DB=$(PNR)/3_1_global.odb
+# Synthesis through detailed placement, whose first step stitches the scan
+# chains, then the floorplan, pin and scan check on the placed database, and
+# the fault tests of the check and of the floorplan's utilization gate.
+ci-place: $(PNR)/3_place.odb
+	$(MAKE) check-floorplan CHECK_DB=$(PNR)/3_place.odb
 	$(MAKE) check-floorplan-fault
+	$(MAKE) check-scan-chains-fault
+	$(MAKE) check-scan-lockup-fault
 	$(MAKE) check-pin-order-fault
 	$(MAKE) check-outline-fault

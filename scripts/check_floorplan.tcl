@@ -410,22 +410,25 @@ foreach inst [$block getInsts] {
 }
 # The dividers and reset synchronizers, at most a dozen flops, stay plain.
 verdict [expr {$scan_flops > 0 && $flops - $scan_flops <= 12}] scan.flops "$scan_flops of $flops flops are scan flops"
+verdict [expr {$stitched == $scan_flops}] scan.stitched "$stitched of $scan_flops scan flops have their SCD pin connected"
+
 # A chain runs from scan_in[i] to scan_out[i] through SCD pins, and may pass
 # buffers, delay cells and lockup latches on the way. Hold repair puts its
 # buffers on the flop's own output net, beside the functional loads, so every
 # branch through such cells is followed until an SCD pin or the chain's port
-# is reached.
+# is reached. Each step returns the lockup latches that it passed.
 proc next_in_chain {net port} {
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set seen [dict create]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net latches
     if {[dict exists $seen [$net getName]]} {
       continue
     }
     dict set seen [$net getName] 1
     if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
-      return [list end ""]
+      return [list end "" $latches]
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -435,13 +438,13 @@ proc next_in_chain {net port} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
-        return [list scan $inst]
+        return [list scan $inst $latches]
       }
       set latch [expr {[$master isSequential] && [$master findMTerm CLK] eq "NULL" && $pin eq "D"}]
       if {$latch || [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
         set next [output_net $inst]
         if {$next ne "NULL"} {
-          lappend queue $next
+          lappend queue [list $next [expr {$latches + $latch}]]
         }
       }
     }
@@ -458,37 +461,113 @@ proc output_net {inst} {
   return "NULL"
 }
 
-if {$stitched == 0} {
-  puts "INFO scan.chains: not stitched yet"
-} else {
-  set lengths {}
-  set covered 0
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    set length 0
-    set steps 0
-    set ended 0
-    while {$net ne "NULL" && $steps <= 2 * $flops} {
-      incr steps
-      set step [next_in_chain $net "scan_out\[$chain\]"]
-      if {![llength $step]} {
-        break
-      }
-      lassign $step kind inst
-      if {$kind eq "end"} {
-        set ended 1
-        break
-      }
-      incr length
-      set net [output_net $inst]
+# The clock tree of a flop is named by the first cell of more than one input
+# behind its clock pin (a clock mux of the clock and reset block), found back
+# through buffers, inverters and the clock pins of clock gates.
+proc clock_tree {net} {
+  set seen {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $::tree_of $name]} {
+      set tree [dict get $::tree_of $name]
+      break
     }
-    lappend lengths $length
-    incr covered $length
-    verdict $ended scan.chain$chain "$length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+    if {$name in $seen} {
+      set tree ""
+      break
+    }
+    lappend seen $name
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set tree "port [join [lmap bterm [$net getBTerms] { $bterm getName }]]"
+      break
+    }
+    set inst [$driver getInst]
+    set inputs [lsearch -all -inline -not -exact [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : ""}
+    }] ""]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      set tree [$inst getName]
+      break
+    }
   }
-  verdict [expr {$covered == $scan_flops}] scan.coverage "chains hold $covered of $scan_flops scan flops, lengths $lengths"
+  if {![info exists tree]} {
+    set tree ""
+  }
+  foreach name $seen {
+    dict set ::tree_of $name $tree
+  }
+  return $tree
 }
+
+# Every chain must end at its own scan_out, and a lockup latch must stand
+# exactly where the chain passes from one clock tree to another. The chains
+# are cut by location, so their lengths must lie within 10% of the mean.
+set tree_of [dict create]
+set lengths {}
+set covered 0
+set chain_count 8
+set lockups_total 0
+set lockup_misses 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set steps 0
+  set ended 0
+  set lockups 0
+  set changes 0
+  set misplaced 0
+  set previous_tree ""
+  set trees {}
+  while {$net ne "NULL" && $steps <= 2 * $flops} {
+    incr steps
+    set step [next_in_chain $net "scan_out\[$chain\]"]
+    if {![llength $step]} {
+      break
+    }
+    lassign $step kind inst latches
+    incr lockups $latches
+    if {$kind eq "end"} {
+      set ended 1
+      incr misplaced [expr {$latches != 0}]
+      break
+    }
+    set tree [clock_tree [[$inst findITerm CLK] getNet]]
+    if {$tree ni $trees} {
+      lappend trees $tree
+    }
+    set change [expr {$length > 0 && $tree ne $previous_tree}]
+    incr changes $change
+    incr misplaced [expr {$latches != $change}]
+    set previous_tree $tree
+    incr length
+    set net [output_net $inst]
+  }
+  lappend lengths $length
+  incr covered $length
+  incr lockups_total $lockups
+  incr lockup_misses $misplaced
+  verdict [expr {$ended && $length > 0}] scan.chain$chain \
+    "$length flops from scan_in\[$chain\] to scan_out\[$chain\], [llength $trees] clock trees, $lockups lockup latches"
+  verdict [expr {$ended && $misplaced == 0}] scan.lockup$chain \
+    "$changes changes of clock tree, $lockups lockup latches, $misplaced latches missing or out of place"
+}
+set mean [expr {double($scan_flops) / $chain_count}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+verdict [expr {$shortest >= 0.9 * $mean && $longest <= 1.1 * $mean}] scan.lengths \
+  [format "chains of %d to %d flops, mean %.1f" $shortest $longest $mean]
+verdict [expr {$covered == $scan_flops}] scan.coverage "chains hold $covered of $scan_flops scan flops, lengths $lengths"
 
 if {$failures} {
   puts "check_floorplan FAIL: $failures checks failed"
