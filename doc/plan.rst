@@ -531,19 +531,13 @@ another channel ages it. Both ports plan their packets in aligned slots, and the
 port's MAP reads can fall on every pick of this port, so without the count such a
 channel has no bound.
 
-Release 1.1 first put every eligible channel with a SYNC due in the SYNC class. A
-channel in the middle of a frame then took SYNC picks that only continued the frame,
-up to nine for a 1518-byte frame, and aged nobody. After one expiry the class could
-hold the port for about 70 picks, and a channel that had just sent its SYNC, or one
-that the token kept out, waited behind all of them (40 to 66 slots in
-``review_stamps``, 40 in ``workload`` at a SYNC_INTERVAL of 1000 ticks).
+A channel in the middle of a frame stays out of the SYNC class. Its SYNC picks would
+only continue the frame, up to nine for a 1518-byte frame, and age nobody, so after one
+expiry the class could hold the port for about 70 picks.
 
-The frame thread of release 1.0 loads a pick on its valid alone. A pick of a channel
-inside a MAP, made in the one cycle in which the token was free, was refused when the
-other thread took the token and was then loaded and sent all the same. No wait count
-saw these packets, and the same channel was offered again until its MAP ended. In
-``review_stamps`` they took 17 and 18 of the 32 slots of waits that failed at D = 31.
-The engine therefore shows each thread a pick only while the thread can accept it.
+The engine shows each thread a pick only while the thread can accept it. A pick of a
+channel inside a MAP is refused when the other thread takes the token in the same
+cycle, and a packet sent for a refused pick would be seen by no wait count.
 
 We bound the wait in packet slots of the port, one slot per pick, for a channel that
 stays eligible with work. A packet slot is 188 clk_core cycles, 15.67 ticks of the
@@ -593,9 +587,9 @@ allow it (the token, the owed turn and the MAP allowance below), so M bounds the
 for the channel's packet, not for the MAP itself. When no channel is overdue and no
 channel with a frame or MAP open has a SYNC due, every pick is the one that release
 1.0 makes, which has no wait count. In release 1.0 a data
-channel with credit and a stored frame had no bound on its wait while MAPs kept
-arriving for other channels of its port (``review`` failed at seed 6 on a channel that
-stopped sending for 12,000 cycles).
+channel with credit and a stored frame has no bound on its wait while MAPs keep
+arriving for other channels of its port (review table, S4), and its frame thread loads
+a pick on its valid alone, refused or not.
 
 Channels
 --------
