@@ -808,7 +808,7 @@ module dsf_frame_thread
             next_state <= NEXT_NONE;
           end
         end
-        default: begin   // unassigned code: next_state only ever holds NEXT_NONE to NEXT_READY
+        default: begin : unassigned_next_state   // next_state only ever holds NEXT_NONE to NEXT_READY
           next_state <= NEXT_NONE;
         end
       endcase
@@ -1047,7 +1047,7 @@ module dsf_frame_thread
             state <= ST_IDLE;
           end
         end
-        default: begin   // unassigned code: state only ever holds ST_IDLE to ST_DRAIN
+        default: begin : unassigned_state   // state only ever holds ST_IDLE to ST_DRAIN
           state <= ST_IDLE;
         end
       endcase

@@ -144,8 +144,8 @@ reason = "scan_mode bypasses every domain reset in shift, so the synchronizer ou
 # Coverage
 [[coverage.exclude]]
 module = "dsf_frame_thread"
-text = ["// unassigned code"]
-reason = "the thread state (5 of 8 codes) and the next-frame state (7 of 8 codes) are only ever assigned defined codes, so no input reaches the default items of their two case statements, which are the only lines marked 'unassigned code'"
+text = ["default: begin : unassigned_"]
+reason = "the thread state (5 of 8 codes) and the next-frame state (7 of 8 codes) are only ever assigned defined codes, so no input reaches the default items of their two case statements, the only blocks named unassigned_*"
 
 [[coverage.exclude]]
 module = "dsf_frame_thread"
