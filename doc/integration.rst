@@ -529,6 +529,17 @@ tester holds the functional inputs and ignores the functional outputs while it s
 Shift leaves the pattern in the flops, so functional operation after scan starts with
 ``rst_n``.
 
+Shift must end with ``rst_n`` low for at least the last four scan_clk cycles. Those
+edges clear the dividers and the registered ``rst_n``, so the divided clocks stay low
+and every domain reset is asserted as ``scan_mode`` falls. ``scan_en`` and then
+``scan_mode`` fall with both clocks stopped, and clk_core restarts with ``rst_n`` still
+low. With ``rst_n`` high when ``scan_mode`` falls, the divided clocks can rise from the
+divider state that the pattern left into registers that hold shift data, and outputs
+can move before ``rst_n`` clears them. The RTL's assertions are disabled while
+``scan_mode`` is 1. In the shift run of the scan-mode bench, which enters and leaves
+shift in these orders after traffic, none fires, and with ``rst_n`` raised only after
+clk_core restarts one can fire as ``scan_mode`` falls.
+
 Only shift is constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) was not
 timed in record 25, and no test patterns were generated for the block. The ten SRAMs are
 outside the chains and their BIST ports are tied off, so the block gives no memory test
