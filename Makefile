@@ -254,15 +254,15 @@ check-floorplan:
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy in which one bank is turned by 180 degrees.
-check-floorplan-fault: $(PNR)/3_1_global.odb
+check-floorplan-fault: $(PNR)/3_place.odb
 	@mkdir -p $(OUT)/fault
-	SOURCE_DB=$(PNR)/3_1_global.odb DAMAGED_DB=$(OUT)/fault/damaged.odb \
+	SOURCE_DB=$(PNR)/3_place.odb DAMAGED_DB=$(OUT)/fault/damaged.odb \
 	  openroad -no_init -exit scripts/damage_floorplan.tcl
 	@if CHECK_DB=$(OUT)/fault/damaged.odb START_DB=$(PNR)/2_1_floorplan.odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/fault/check.log 2>&1; then \
 	  echo "check_floorplan passed a damaged database"; exit 1; \
 	fi
-	@grep FAIL $(OUT)/fault/check.log
+	@grep 'FAIL macro.orientation' $(OUT)/fault/check.log
 	@echo "check_floorplan failed on the damaged copy, as it must"
 
 # The chain items must fail on the globally placed database, whose scan

@@ -3,9 +3,9 @@
 .PHONY: check-pin-order-fault views-pins check-views-pins-fault
 
 # The floorplan check must fail on a copy in which two bits of fwd_data trade places.
-check-pin-order-fault: $(PNR)/3_1_global.odb
+check-pin-order-fault: $(PNR)/3_place.odb
 	@mkdir -p $(OUT)/fault
-	SOURCE_DB=$(PNR)/3_1_global.odb DAMAGED_DB=$(OUT)/fault/pins_swapped.odb \
+	SOURCE_DB=$(PNR)/3_place.odb DAMAGED_DB=$(OUT)/fault/pins_swapped.odb \
 	  openroad -no_init -exit scripts/damage_pins.tcl
 	@if CHECK_DB=$(OUT)/fault/pins_swapped.odb START_DB=$(PNR)/2_1_floorplan.odb \
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(OUT)/fault/pin_order.log 2>&1; then \

@@ -22,16 +22,17 @@ It runs the model's self-test, `signoff run signoff/prescot_dsf_1v1.toml --only
 lock,design,bench,coverage,mutants` (at `-j 11`) on the RTL and bench of release
 1.1, the own simulations (divider first rise, four-state reset check on the 1.1
 RTL and the write-queue check of the bench, each with its fault test), and
-release 1.0's flow through global placement (4 threads) with the floorplan,
-pin-order and scan check, the fault tests of that check and of the floorplan's
-utilization gate, and `signoff run --early` on the placed database. The four
-parts run side by side, each into build/prescot_dsf/ci/PART.log, which is
-printed whole when the part ends. `.ci/run` calls it; the run of c6d1a2a
-when it landed passed in 1049 s. On the fourth form's tree the function part's
-checks (as `--only lock,design,bench,coverage,mutants,faults`), the model's
-self-test and the own simulations were run apart and passed (record 30); the
-flow part is unchanged since c6d1a2a, and `.ci/run` as a whole was not run on
-this tree.
+release 1.0's flow through detailed placement (4 threads), whose first step
+stitches the scan chains. On the placed database it runs the floorplan, pin-order
+and scan check. Its scan items hold every scan flop in one of the eight chains,
+each chain from its `scan_in` to its own `scan_out`, a lockup latch exactly where
+a chain passes from one clock tree to another, and chain lengths within 10% of the
+mean. CI also runs the check's fault tests (a bank turned round, two pins swapped,
+the unstitched database of global placement, which must fail every chain item, and
+a copy with one lockup latch bypassed), the floorplan's utilization gate and
+`signoff run --early` on the globally placed database. The four parts run side by
+side, each into build/prescot_dsf/ci/PART.log, which is printed whole when the part
+ends. `.ci/run` calls it.
 
 ## Two releases
 
