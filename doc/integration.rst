@@ -530,15 +530,17 @@ Shift leaves the pattern in the flops, so functional operation after scan starts
 ``rst_n``.
 
 Shift must end with ``rst_n`` low for at least the last four scan_clk cycles. Those
-edges clear the dividers and the registered ``rst_n``, so the divided clocks stay low
-and every domain reset is asserted as ``scan_mode`` falls. ``scan_en`` and then
-``scan_mode`` fall with both clocks stopped, and clk_core restarts with ``rst_n`` still
-low. With ``rst_n`` high when ``scan_mode`` falls, the divided clocks can rise from the
-divider state that the pattern left into registers that hold shift data, and outputs
-can move before ``rst_n`` clears them. The RTL's assertions are disabled while
-``scan_mode`` is 1. In the shift run of the scan-mode bench, which enters and leaves
-shift in these orders after traffic, none fires, and with ``rst_n`` raised only after
-clk_core restarts one can fire as ``scan_mode`` falls.
+edges clear the dividers, so the divided clocks stay low as ``scan_mode`` falls. The
+registered ``rst_n`` is in a chain and holds a bit of the pattern, so the domain resets
+are asserted from the first clk_core edge after clk_core restarts, and in that cycle the
+clk_core registers can still take one step from shift data and the clk_core outputs
+(``fwd_ready``, for one) can move. No divided-clock register moves, since the dividers
+stay cleared. RTL simulation has no chains, so there the registered ``rst_n`` also takes
+``rst_n`` low in shift. ``scan_en`` and then ``scan_mode`` fall with both clocks
+stopped, and clk_core restarts with ``rst_n`` still low. With ``rst_n`` high when
+``scan_mode`` falls, the divided clocks can rise from the divider state that the pattern
+left into registers that hold shift data, and outputs can move before ``rst_n`` clears
+them. The RTL's assertions are disabled while ``scan_mode`` is 1.
 
 Only shift is constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) was not
 timed in record 25, and no test patterns were generated for the block. The ten SRAMs are

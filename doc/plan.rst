@@ -937,7 +937,10 @@ Port throughput
    port. The testbench figure ``ts_cycles_per_packet`` is 47 when saturated. Both
    releases start a packet one or two cycles late where a continuation packet opens
    a MAP in its plan, because four staging words leave the thread about 44 cycles at
-   the boundary and such a packet needs up to 52 (review table, S5). In release 1.0
+   the boundary and such a packet needs up to 52 (review table, S5). A packet that
+   starts with a MAP can also start one cycle late (not traced). The bench's
+   ``map_rate`` run saturates both ports under MAP traffic and judges every packet:
+   47 cycles, 48 or 49 only for a packet that starts a MAP. In release 1.0
    a port can also idle for up to the rest of the other port's MAP packet. Its thread
    loads a pick of a channel inside a MAP that it refused for the MAP token, and that
    packet can only continue the MAP, so the thread waits until the other thread gives

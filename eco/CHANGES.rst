@@ -26,8 +26,10 @@ name in rtl/ and tb/, which stay as released.
        derived limits that rested on every channel getting every eighth slot,
        a directed case made from ``review`` seed 6, the overdue turn order, a
        scan-mode run, a receiver that reads a MAP after a lost copy of the
-       same pool entry as the newer copy, and a MAP driver that takes a message
-       as cut when a beat of it is taken while the ``rst_half_n`` pin is low.
+       same pool entry as the newer copy, a MAP driver that takes a message
+       as cut when a beat of it is taken while the ``rst_half_n`` pin is low, and
+       ``map_rate``, which judges every packet of a saturated port under MAP
+       traffic against the specification's Port throughput.
    * - tb/scan_mode_run.svh
      - The scan-mode run of the bench, included by it.
    * - design.json

@@ -88,6 +88,8 @@
       "+test=overdue_order",
       "+test=token_wait",
       "+test=sync_long",
+      "+test=map_rate",
+      "+test=map_rate +phase=6",
       "+test=scan_mode"
     ]
   },

@@ -95,7 +95,8 @@ module data_wait_port
       if (passed + 1 > unbounded_longest[PORT]) unbounded_longest[PORT] = passed + 1;
     end else if (passed + 1 > bound) begin
       over_bound[PORT]++;
-      $error("DATA WAIT %s channel %0d picked after %0d picks of other channels (%0d of them SYNC), over the bound of %0d slots at SYNC_INTERVAL %0d",
+      // +no_wait_limits, for a run of release 1.0's RTL, which has no wait bound
+      if (!$test$plusargs("no_wait_limits")) $error("DATA WAIT %s channel %0d picked after %0d picks of other channels (%0d of them SYNC), over the bound of %0d slots at SYNC_INTERVAL %0d",
              kind, 8 * PORT + c, passed, syncs, bound, ticks);
     end
   endfunction
