@@ -256,8 +256,8 @@ Review table
        it loads 140 cycles after the previous start. A continuation packet whose
        frame ends early and which opens a MAP in its plan needs 46 to 52, so the
        port starts one or two clk_quarter cycles late. A packet that starts with a
-       MAP was also seen one cycle late (``map_rate`` at a port offset of 16, seed
-       2, on release 1.1; not traced). ``workload`` then gives 48 or
+       MAP was also seen one cycle late (``map_rate +phase=16``, seed 2, on
+       release 1.1; not traced). ``workload`` then gives 48 or
        49 cycles per packet on release 1.0 at a SYNC interval of 0 (seeds 1, 2 and
        11) and on release 1.1 at the bench's 150 ticks (seeds 11 and 12), where the
        SYNC class no longer takes every pick. A pick whose only work is a MAP also
@@ -266,10 +266,10 @@ Review table
        also loads a pick of a channel inside a MAP that it refused for the token,
        and that packet can only continue the MAP, so its port can idle for up to
        the rest of the other port's MAP packet (a packet of 90 cycles in
-       ``map_rate`` at a port offset of 6, seed 1, on release 1.0's RTL). Release
-       1.1 loads only the picks that a thread accepts (row S4), and its
-       ``map_rate`` runs judge every packet against 47 cycles, 48 or 49 for a
-       packet that starts a MAP.
+       ``map_rate +phase=6 +no_wait_limits``, seed 1, on release 1.0's RTL).
+       Release 1.1 loads only the picks that a thread accepts (row S4), and its
+       ``map_rate`` run judges every packet against 47 cycles, 48 or 49 for a
+       packet that starts a MAP, in two rounds with port 1 at two offsets.
      - minor
      - None in release 1.1, whose change stays with the scheduling rule. A fifth
        staging word and a turn kept for the thread that accepted a MAP-only pick

@@ -29,7 +29,9 @@ name in rtl/ and tb/, which stay as released.
        same pool entry as the newer copy, a MAP driver that takes a message
        as cut when a beat of it is taken while the ``rst_half_n`` pin is low, and
        ``map_rate``, which judges every packet of a saturated port under MAP
-       traffic against the specification's Port throughput.
+       traffic against the specification's Port throughput. A run can hold
+       several tests (``+test=overdue_order,token_wait``), each from its own
+       power-on, since the sign-off bench takes twelve runs at most.
    * - tb/scan_mode_run.svh
      - The scan-mode run of the bench, included by it.
    * - design.json

@@ -85,11 +85,9 @@
       "+test=review",
       "+test=review_stamps",
       "+test=data_wait",
-      "+test=overdue_order",
-      "+test=token_wait",
+      "+test=overdue_order,token_wait",
       "+test=sync_long",
       "+test=map_rate",
-      "+test=map_rate +phase=6",
       "+test=scan_mode"
     ]
   },

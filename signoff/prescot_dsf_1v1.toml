@@ -183,14 +183,14 @@ fails = "bench"
 patch = "tests/faults/overdue_compare.patch"
 fails = "bench"
 
-# The overdue turn order, which the bench's overdue_order run checks at the
+# The overdue turn order, which the bench's overdue_order test checks at the
 # pins (the rotation mutant that survived the wait monitor)
 [[fault]]
 patch = "tests/faults/overdue_rotation.patch"
 fails = "bench"
 
 # A channel inside a MAP that the token keeps out must age and go overdue,
-# which the bench's token_wait run checks at the pins
+# which the bench's token_wait test checks at the pins
 [[fault]]
 patch = "tests/faults/token_wait_revert.patch"
 fails = "bench"
