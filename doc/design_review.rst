@@ -8,8 +8,12 @@ case that fails, its severity, the fix taken into the specification (or the reas
 none) and the test or run that covers it. R rows come from the review of the plan, C
 rows from a second reading of the plan, and S rows from writing the specification.
 
-Testbench runs are named by their ``+test=`` argument: ``workload``, ``resets``,
-``errors``, ``registers``, ``maps`` and ``review``.
+Testbench tests are named by their ``+test=`` argument: ``workload``,
+``resets``, ``errors``, ``registers``, ``maps``, ``review`` and
+``review_stamps``, and in release 1.1's bench also ``data_wait``,
+``overdue_order``, ``token_wait``, ``sync_long``, ``map_rate`` and
+``scan_mode``. A run holds one test, or several in turn
+(``+test=overdue_order,token_wait``).
 
 Review table
 ============
@@ -358,14 +362,14 @@ release bench with a wait monitor at the pins, the limits derived again from
 the wait bound, a directed case made from ``review`` seed 6 and a scan-mode
 run) passes 90 of 90 runs at seeds 1 to 10, and the scheduler's own monitor
 saw no wait over 20 slots. With the overdue rotation apart from the others, a
-mutant of its offset survived those runs, and the ``overdue_order`` run now
+mutant of its offset survived those runs, and the ``overdue_order`` test now
 checks at the pins that three channels overdue in one slot go in the order of
 the overdue pointer (record 27). The failures at seeds 11 to 30 were traced
 (record 28). Four causes lay in the bench. The fifth was a gap in the rule: a
 channel inside a MAP was not eligible while the other thread held the MAP
 token, and its wait count held, so the other port's MAP reads could pass it
 over without bound (``resets`` seed 18). The rule was mended and the
-``token_wait`` run checks it. Counting channels inside a MAP at the pins,
+``token_wait`` test checks it. Counting channels inside a MAP at the pins,
 ``review_stamps`` then showed waits of 40 slots on both forms of the rule. The
 trace (record 29) found a second gap. Every sync-due channel was in the SYNC
 class, also with a frame or MAP open, and such a pick only continued the frame
