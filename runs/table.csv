@@ -34,3 +34,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 29,functional ECO of the 1.1 token rule (second form) on a copy of record 25's build with slow release nets split in 8_2 and sizing only; make signoff VERSION=1.1 with the build files held old: SIGNOFF PASS (31 passed) with own checks and view read-backs; not a release candidate (SYNC class gap),0.061,0.000,0.039,,0,1002786,53235,29-sync-class.rst
 29,functional ECO of the 1.1 third form (SYNC class between frames) on a copy of record 25's build (rebuffer chains bypassed; slow release nets split; setup margin 0.1 ns); make signoff VERSION=1.1 with the build files held old: SIGNOFF PASS (31 passed); own checks clocks scan four-state divider pass; stamp check and views not ended; not a release (throughput misses at seeds 11 to 30),0.049,0.000,0.039,,0,1002977,53265,29-sync-class.rst
 30,functional ECO of the 1.1 fourth form (engine shows a thread only accepted picks) on a copy of record 25's build (65536 signature patterns; new scan links under 0.03 ns delayed); make signoff VERSION=1.1 with the build files held old: SIGNOFF PASS (31 passed); every own check and view read-back passed; not a release (release run not made),0.110,0.000,0.039,,0,1004100,,30-fourth-form.rst
+31,release 1.1: clean-checkout make signoff VERSION=1.1 RELEASE=1 THREADS=8 of 1c5cd61 from an empty build (release 1.0 flow then the ECO of the fourth form); SIGNOFF PASS with the release bars (32 passed); every own check and view read-back passed,0.110,0.000,0.039,,0,1004073,53406,31-release-1.1.rst
